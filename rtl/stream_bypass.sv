@@ -1,0 +1,86 @@
+// Bypass delay of the stream unit. The bypass half of every pixel that produces an output waits
+// here in admission order, in four channel banks of two macros, and the output side reads it back
+// one bank per output beat. Writes come only in the second cycle of a slot, and the output side
+// issues no read in that cycle, so the single-port macros never see both at once.
+module stream_bypass #(
+  parameter int OCCUPANCY_LIMIT = 268
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         write_request,
+  input  logic [511:0] write_data,
+
+  input  logic         read_enable,
+  input  logic [1:0]   read_bank,
+  output logic [127:0] read_data
+);
+
+  logic         write_pending;
+  logic [8:0]   write_pointer;
+  logic [8:0]   read_pointer;
+  logic [1:0]   data_bank;
+  logic         data_macro;
+  logic [127:0] macro_data [4][2];
+  logic [8:0]   occupancy;
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_pointer <= 9'd0;
+      read_pointer <= 9'd0;
+    end else begin
+      write_pending <= write_request;
+      if (write_pending) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+      if (read_enable && read_bank == 2'd3) begin
+        read_pointer <= read_pointer + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      data_bank <= read_bank;
+      data_macro <= read_pointer[8];
+    end
+  end
+
+  // Bank k holds input channels 16k to 16k+15, pixel address bit 8 picks the macro
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    for (genvar m = 0; m < 2; m++) begin : g_macro
+      logic enable;
+
+      assign enable = (write_pending && write_pointer[8] == 1'(m))
+                   || (read_enable && read_bank == 2'(k) && read_pointer[8] == 1'(m));
+
+      sram_256x128 u_sram (
+        .clk        (clk),
+        .enable     (enable),
+        .write      (write_pending),
+        .address    (write_pending ? write_pointer[7:0] : read_pointer[7:0]),
+        .write_data (write_data[128 * k +: 128]),
+        .read_data  (macro_data[k][m])
+      );
+    end
+  end
+
+  assign read_data = macro_data[data_bank][data_macro];
+
+  // Occupancy checks
+  assign occupancy = write_pointer - read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (occupancy <= 9'(OCCUPANCY_LIMIT))
+        else $error("bypass delay holds %0d pixels", occupancy);
+      assert (!(read_enable && read_bank == 2'd0 && occupancy == 9'd0))
+        else $error("bypass delay read while empty");
+      assert (!(read_enable && write_pending))
+        else $error("bypass delay read and written in one cycle");
+    end
+  end
+
+endmodule

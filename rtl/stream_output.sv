@@ -1,0 +1,288 @@
+// Result collection and output stream of the stream unit. Every slot that releases an output
+// reserves an entry of the output buffer at admission, and the four result links fill the entries
+// in the same order. Complete entries leave as four beats, each interleaving one bypass bank read
+// from the bypass delay with one tile's results, through a three-beat queue whose head is the
+// output register, so that m_axis_tready only enables registers.
+module stream_output
+  import engine_pkg::*;
+#(
+  parameter int ENTRIES = 12
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Result links
+  input  logic [TILES-1:0][31:0] result_data,
+  input  logic [TILES-1:0]       result_valid,
+  input  logic [TILES-1:0]       result_start,
+
+  // Reservations
+  input  logic                  reserve,
+  input  logic                  reserve_last,
+  input  logic                  slot_start,
+  output logic                  credit_free,
+  output logic                  output_idle,
+
+  // Bypass delay
+  output logic                  read_enable,
+  output logic [1:0]            read_bank,
+  input  logic [127:0]          read_data,
+
+  // Output stream
+  output logic [255:0]          m_axis_tdata,
+  output logic                  m_axis_tvalid,
+  input  logic                  m_axis_tready,
+  output logic                  m_axis_tlast,
+  output logic                  strip_done
+);
+
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int QUEUE_BEATS = 3;
+
+  logic [TILES-1:0][31:0] link_data;
+  logic [TILES-1:0]       link_valid;
+  logic [TILES-1:0]       link_start;
+
+  logic                  reserve_pending;
+  logic                  reserve_pending_last;
+
+  logic [TILES*128-1:0]  buffer [ENTRIES];
+  logic [ENTRIES-1:0]    buffer_last;
+  logic [1:0]            fill_word;
+  logic [1:0]            fill_index;
+  logic                  fill_done;
+  logic [ENTRY_BITS-1:0] fill_entry;
+  logic [ENTRY_BITS-1:0] reserve_entry;
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic [COUNT_BITS-1:0] reserved_count;
+  logic [COUNT_BITS-1:0] complete_count;
+
+  logic                  issue;
+  logic                  issue_done;
+  logic [1:0]            issue_beat;
+  logic                  read_valid;
+  logic [1:0]            read_beat;
+  logic [ENTRY_BITS-1:0] read_entry;
+  logic                  read_last;
+  logic                  data_valid;
+  logic [1:0]            data_beat;
+  logic [ENTRY_BITS-1:0] data_entry;
+  logic                  data_last;
+
+  logic [127:0]          branch_data;
+  logic [255:0]          beat_data;
+  logic                  beat_last;
+
+  logic [255:0]          queue_data [2];
+  logic [1:0]            queue_last;
+  logic [1:0]            queue_count;
+  logic                  queue_write;
+  logic                  queue_read;
+  logic [1:0]            queue_space;
+  logic                  take;
+  logic                  push;
+  logic                  pop;
+
+  function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRY_BITS-1:0] entry);
+    return (entry == ENTRY_BITS'(ENTRIES - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
+  // Result link registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= '0;
+    end else begin
+      link_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_data <= result_data;
+    link_start <= result_start;
+  end
+
+  // Result collection
+  // We count words on link 0 alone, since the four tiles run in step.
+  assign fill_index = link_start[0] ? 2'd0 : fill_word;
+  assign fill_done = link_valid[0] && fill_index == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_word <= 2'd0;
+      fill_entry <= '0;
+    end else if (link_valid[0]) begin
+      fill_word <= fill_index + 2'd1;
+      if (fill_done) begin
+        fill_entry <= next_entry(fill_entry);
+      end
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    for (genvar k = 0; k < TILES; k++) begin : g_tile
+      for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_word
+        always_ff @(posedge clk) begin
+          if (link_valid[0] && fill_entry == ENTRY_BITS'(e) && fill_index == 2'(w)) begin
+            buffer[e][128 * k + 32 * w +: 32] <= link_data[k];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reserve_pending && reserve_entry == ENTRY_BITS'(e)) begin
+        buffer_last[e] <= reserve_pending_last;
+      end
+    end
+  end
+
+  // Credits
+  // A reservation lands a cycle after its admission, and the next admission comes a slot later.
+  assign issue_done = issue && issue_beat == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_pending <= 1'b0;
+    end else begin
+      reserve_pending <= reserve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_pending_last <= reserve_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_entry <= '0;
+      reserved_count <= '0;
+      complete_count <= '0;
+    end else begin
+      if (reserve_pending) begin
+        reserve_entry <= next_entry(reserve_entry);
+      end
+      reserved_count <= reserved_count + COUNT_BITS'(reserve_pending) - COUNT_BITS'(issue_done);
+      complete_count <= complete_count + COUNT_BITS'(fill_done) - COUNT_BITS'(issue_done);
+    end
+  end
+
+  assign credit_free = reserved_count != COUNT_BITS'(ENTRIES);
+
+  // Beat issue
+  // We issue no read in the first cycle of a slot, since an admission's bypass write takes the next.
+  assign issue = (complete_count != '0) && (queue_space != 2'd0) && !slot_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_beat <= 2'd0;
+      head_entry <= '0;
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      if (issue) begin
+        issue_beat <= issue_beat + 2'd1;
+      end
+      if (issue_done) begin
+        head_entry <= next_entry(head_entry);
+      end
+      read_valid <= issue;
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_beat <= issue_beat;
+      read_entry <= head_entry;
+      read_last <= buffer_last[head_entry] && issue_beat == 2'd3;
+    end
+    if (read_valid) begin
+      data_beat <= read_beat;
+      data_entry <= read_entry;
+      data_last <= read_last;
+    end
+  end
+
+  assign read_enable = read_valid;
+  assign read_bank = read_beat;
+
+  // Output beat k: byte 2j from bypass bank k, byte 2j+1 from tile k
+  assign branch_data = buffer[data_entry][128 * data_beat +: 128];
+
+  for (genvar j = 0; j < 16; j++) begin : g_byte
+    assign beat_data[16 * j +: 8] = read_data[8 * j +: 8];
+    assign beat_data[16 * j + 8 +: 8] = branch_data[8 * j +: 8];
+  end
+
+  assign beat_last = data_last;
+
+  // Output queue
+  assign take = !m_axis_tvalid || m_axis_tready;
+  assign pop = m_axis_tvalid && m_axis_tready;
+  assign push = data_valid && !(take && queue_count == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      queue_data[queue_write] <= beat_data;
+      queue_last[queue_write] <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_space <= 2'(QUEUE_BEATS);
+      m_axis_tvalid <= 1'b0;
+    end else begin
+      if (push) begin
+        queue_write <= !queue_write;
+      end
+      if (take && queue_count != 2'd0) begin
+        queue_read <= !queue_read;
+      end
+      queue_count <= queue_count + 2'(push) - 2'(take && queue_count != 2'd0);
+      queue_space <= queue_space - 2'(issue) + 2'(pop);
+      if (take) begin
+        m_axis_tvalid <= (queue_count != 2'd0) || data_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      m_axis_tdata <= (queue_count != 2'd0) ? queue_data[queue_read] : beat_data;
+      m_axis_tlast <= (queue_count != 2'd0) ? queue_last[queue_read] : beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_done <= 1'b0;
+    end else begin
+      strip_done <= pop && m_axis_tlast;
+    end
+  end
+
+  assign output_idle = !reserve_pending && (reserved_count == '0) && !read_valid && !data_valid
+                    && (queue_count == 2'd0) && !m_axis_tvalid;
+
+  // Link and buffer checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (link_valid == {TILES{link_valid[0]}})
+        else $error("result links out of step: valid %b", link_valid);
+      assert (!link_valid[0] || link_start == {TILES{link_start[0]}})
+        else $error("result links out of step: start %b", link_start);
+      assert (!(link_valid[0] && link_start[0] && reserved_count == complete_count))
+        else $error("result arrived without a reserved entry");
+      assert (!(link_valid[0] && link_start[0] && fill_word != 2'd0))
+        else $error("result started inside another result");
+      assert (!(data_valid && !take && queue_count == 2'd2))
+        else $error("output queue overflow");
+    end
+  end
+
+endmodule
