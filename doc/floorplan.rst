@@ -1,0 +1,193 @@
+Shuffle engine floorplan
+========================
+
+The engine is laid out in three levels. The compute tile and the stream unit are hardened once
+each, and the top, ``shuffle_engine``, places four copies of the tile and one stream unit around
+its own logic. Every script finds its macros, partitions and ports by query (master name or port
+name pattern), so the numbers below follow from the settings of each level in ``flow/<level>/``.
+
+Outlines
+--------
+
+The outlines come from the first synthesis at the slow corner. Cells plus macros over the core
+give the tile 63% and the stream unit 62%. Macro areas are the LEF outlines (1,556.1 um2 for
+``fakeram7_64x256`` and 1,404.5 um2 for ``fakeram_256x128``).
+
+================== ======= ============ ============ ============== ================= ===========
+Level              Cells   Cell area    Macro area   Core (um)      Die (um)          Cells and
+                           (um2)        (um2)                                         macros/core
+================== ======= ============ ============ ============== ================= ===========
+``compute_tile``   37,180  5,308.6      10,286.3     149.04 x       151.20 x 168.48   62.9%
+                                                     166.32
+``stream_unit``    36,246  5,349.8      11,235.8     77.17 x        79.33 x 348.96    62.0%
+                                                     346.80
+``shuffle_engine`` 1,972   about 318    partitions   426.17 x       428.33 x 356.94   86.2%
+                                                     354.78                           (placed)
+================== ======= ============ ============ ============== ================= ===========
+
+Three things fix the shapes. The stream unit holds two stacks of four 84 um SRAMs, so its column
+is at least 336 um tall, and it spans the two tile rows and the channel between them. The die
+is 1.2:1, so the tile height is the one at which the stream column, two tiles, the 12 um channel
+and the 24 um spine come to that ratio with margins of about 4 to 5 um. Last, the tile's sides
+are multiples of 0.432 um (the 48 nm track pitch of M4 and M5 and the 54 nm site) and 2.16 um (48
+nm and the 270 nm row), so that the pins of every mirrored copy land on the top's tracks. The
+tile's own tracks start 12 nm from its origin, so a copy mirrored across an axis needs its origin
+half a track (24 nm) off the grid along that axis. The east tiles therefore sit 24 nm further
+east, which makes the spine 24.024 um, and the north tiles 24 nm further south, which keeps the
+row channel at 11.976 um.
+
+Compute tile
+------------
+
+The tile is drawn for the copy at the southwest (R0), whose inner edges are north and east.
+
+=========================================== ============ ================== =========== ============
+Macro                                       Use          Lower left (um)    Orientation Pins face
+=========================================== ============ ================== =========== ============
+``u_weight_memories.g_memory[1]``           depthwise    1.080, 1.104       MY          east
+``u_weight_memories.g_memory[2]``           pointwise 2  1.080, 47.904      MY          east
+``u_weight_memories.g_memory[0]``           pointwise 1  1.080, 94.704      MY          east
+``u_line_buffers.g_buffer[0]``              line buffer  53.240, 1.104      R0          west
+``u_line_buffers.g_buffer[1]``              line buffer  79.960, 1.104      R0          west
+``u_line_buffers.g_buffer[2]``              line buffer  106.680, 1.104     R0          west
+``u_line_buffers.g_buffer[3]``              line buffer  133.400, 1.104     R0          west
+=========================================== ============ ================== =========== ============
+
+The weight macros stack on the outer west edge from the south corner. The depthwise memory is at
+the bottom, next to the line buffers that feed the same stage, and the first pointwise memory is
+at the top, nearest the feed pins. The line buffers stand on the outer south edge, flush with the
+east side of the core, with their pins facing west. Each has a 10 um gutter on its pin side, and
+the westmost one shares the 18.9 um channel in front of the weight stack. With the pins facing
+east instead, the four gutters and the weight channel would not fit the 149 um core. Every pin
+edge carries a 1 um placement keep-out so that the router can reach the M4 pins, and rows stop
+0.54 um from the macros.
+
+=============================================== ======= ====== ===========================
+Ports                                           Side    Layer  Where
+=============================================== ======= ====== ===========================
+``exchange_*``                                  east    M4     top 37 um, at the inner corner
+``feed_*``, ``result_*``, ``rst_n``, test ports north   M5     east 11 um, at the inner corner
+``core_clk``                                    north   M5     2 um from the inner corner
+=============================================== ======= ====== ===========================
+
+Stream unit
+-----------
+
+The eight ``fakeram_256x128`` macros stand in two stacks of four, both with their pins facing
+east (MY), flush with the north edge of the core. The west stack holds ``g_macro[0]`` and the
+east stack ``g_macro[1]`` of banks 0 to 3, bank 0 at the south. The west stack starts at
+x = 1.08 um and the east one at 39.66 um, each followed by a 21.86 um logic column, and the east
+column reaches the east edge. The 10.7 um strip under the stacks takes the stream port logic.
+
+=========================================================== ======= ====== ==========================
+Ports                                                       Side    Layer  Where
+=========================================================== ======= ====== ==========================
+``s_axis_*``, ``m_axis_*``, ``test_mode``, ``scan_*``       south   M5     whole edge
+``core_clk``, ``rst_n``, ``feed*``, ``result*``             east    M4     40 um at the middle, facing
+                                                                           the top's row channel
+``cfg_*``, ``status_*``                                     east    M4     3 um, 10 um below the links
+=========================================================== ======= ====== ==========================
+
+Top
+---
+
+========== ================ ================= =========== ================
+Instance   Master           Lower left (um)   Orientation Inner edges
+========== ================ ================= =========== ================
+u_stream   ``stream_unit``  5.280, 3.984      R0          east
+u_tile0    ``compute_tile`` 96.576, 3.984     R0          north, east
+u_tile1    ``compute_tile`` 271.800, 3.984    MY          north, west
+u_tile2    ``compute_tile`` 96.576, 184.440   MX          south, east
+u_tile3    ``compute_tile`` 271.800, 184.440  R180        south, west
+========== ================ ================= =========== ================
+
+The spine runs from x = 247.776 to 271.800 um. The channel between the stream unit and the tiles
+is 11.970 um and the row channel 11.976 um. The four inner corners meet at the middle of the
+spine, where placement puts the exchange hub, and the link stations fill the row channel between
+the stream unit's link pins and the hub. The register file, divider and synchronizers end up at
+the spine's south end next to their pins.
+
+Every port is on the south edge (M5): ``core_clk`` 2 um from the southwest corner, both streams
+under the stream unit (5.3 to 84.6 um), the test ports under the east end of
+tile 0 (230.8 to 235.8 um), and the control port, resets, ``irq`` and ``cfg_phase`` at the south
+end of the spine (241.8 to 261.4 um).
+
+The channels, the spine and the strips along the die edges hold the top's rows. Rows under 14 um
+get no taps from the stock tap step, so the floorplan adds one to every row piece that is left
+without a tap. In the present layout the row-end taps already cover every piece, and none is
+added.
+
+Power grid
+----------
+
+================== ====== ================= ============ ========= =====================================
+Level              Layer  Use               Width (um)   Pitch     Notes
+================== ====== ================= ============ ========= =====================================
+partitions         M1, M2 rails             0.018        0.54
+partitions         M5     straps            0.12         5.4       over the SRAMs: 5.0 um pitch, inside
+                                                                   their M4 supply bars
+partitions         M6     straps, pins      0.288        5.4       the supply pins of the block
+top                M1, M2 rails             0.018        0.54      in the spine and channels
+top                M5, M6 straps            as partitions 5.4      cut at the partitions
+top                M7     straps            0.544        10.8      over everything; picks up the
+                                                                   partitions' M6 pins
+top                M8     straps            1.6          21.6
+top                M9     straps, pins      1.6          21.6      the supply pins of the die
+================== ====== ================= ============ ========= =====================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um, since the default arrays put cuts 34 nm
+apart where the deck wants 45, and those between M8 and M9 use 0.114 um. The kit gives M8 and M9
+no resistance, so the top's grid stage sets the extraction rules' values before it checks the
+grid.
+Each level's grid stage ends with a connectivity check of VDD and VSS.
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold, with
+SE on ``scan_en``. ASAP7's scan flops have only QN, so each chain inverts at every stage. A flop
+with an asynchronous reset has no scan twin and stays off the chains. These are the six flops of
+the three reset synchronizers and the divider's ``phase_set_n``, so no chain can end on a
+synchronizer's first stage.
+
+After the first global placement the flops are ordered by location, in a serpentine over 5.4 um
+bands from the north, and dealt to the chains in turn, so that each chain covers the whole block.
+Each chain then starts at the flop nearest its scan input port. Its last flop is a neighbour of
+the first, so the one long hop lies between two flops, not on a port path.
+
+At the top the partitions' chains reach the ports through the netlist. The top's own flops are
+stitched onto ``scan_in[11:10]``. Each top chain takes the ``core_clk`` flops first and the
+``cfg_clk`` flops (behind the divider's clock gate) last, with one ``DLLx1`` lockup latch where it
+changes branch. ``scan_en`` gets a buffer tree from the electrical repair at each level.
+
+========== ============================ ======================= =================
+Top port   Chain                        Scan flops (placed)     Lockup latches
+========== ============================ ======================= =================
+0, 1       u_tile0 chains 0, 1          3,280, 3,279            none
+2, 3       u_tile1 chains 0, 1          3,280, 3,279            none
+4, 5       u_tile2 chains 0, 1          3,280, 3,279            none
+6, 7       u_tile3 chains 0, 1          3,280, 3,279            none
+8, 9       u_stream chains 0, 1         4,966, 4,966            none
+10, 11     top chains 0, 1              446, 445                one each
+========== ============================ ======================= =================
+
+Flow
+----
+
+Each level has four scripts of its own (``floorplan.tcl``, ``pdn.tcl``, ``place.tcl`` and the
+scan swap and stitch they source) and ``settings.tcl``. The common pieces are in
+``flow/common``. The stages save a database and a DEF under ``build/<level>/`` as
+``1_floorplan``, ``2_pdn`` and ``3_place``, and a later stage restarts from the one that
+changed. Placement is timing-driven global placement at the slow corner with the functional
+constraints, then the scan stitch, the electrical repair and detailed placement. The placed
+partitions give the top a LEF abstract and a slow-corner Liberty view. ``make place-<level>``
+runs a level, ``make layout`` all three, and ``make check-floorplan`` runs
+``scripts/check_floorplan.tcl`` on each placed DEF.
+
+The check fails, one line per fault, unless the utilization is within the level's band, every
+macro has its pin keep-out and a free gutter in front of its pins with cells placed there (for the
+stream unit at the top, die ports), the macro orientations are those stated, every port is on its
+stated side and layer, every scan flop is on exactly one of the stated number of chains, and no
+setting, pin or supply wire goes above the layers of the level's limits. ``make
+test-check-floorplan`` moves ``feed_data[0]`` of the placed tile to the west edge and expects the
+two failures in ``tests/cases/check_floorplan/pin_wrong_side.expected``.

@@ -1,0 +1,39 @@
+# Libraries, settings and thread count for every stage
+
+set_thread_count 4
+
+set level $::env(LEVEL)
+set flow_dir $::env(FLOW_DIR)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+file mkdir $build_dir
+
+# Technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256} {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach partition_lef [split [string trim $::env(PARTITION_LEFS)]] {
+  read_lef $partition_lef
+}
+
+# Slow corner views
+source $platform_dir/liberty_suppressions.tcl
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram7_64x256} {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+foreach partition_lib [split [string trim $::env(PARTITION_LIBS)]] {
+  read_liberty $partition_lib
+}
+
+source $flow_dir/common/procs.tcl
+source $flow_dir/$level/settings.tcl

@@ -1,0 +1,76 @@
+# Layout stages of the three levels
+
+# The router's command line comes from the tool include as $(call run_layout,SCRIPT,LOG)
+ifndef run_layout
+run_layout = $(error run_layout is not defined by the tool include)
+endif
+
+LAYOUT_LEVELS = compute_tile stream_unit shuffle_engine
+PARTITIONS = compute_tile stream_unit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+setup_scripts = flow/common/setup.tcl flow/common/procs.tcl flow/$(1)/settings.tcl
+
+partition_lefs = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef)
+partition_libs = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition)_slow.lib)
+partition_views_shuffle_engine = $(partition_lefs) $(partition_libs)
+
+layout_env = LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/build/$(1) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(CURDIR)/build/synth/$(1)/$(1).v \
+	SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc \
+	PARTITION_LEFS='$(if $(filter shuffle_engine,$(1)),$(addprefix $(CURDIR)/,$(partition_lefs)))' \
+	PARTITION_LIBS='$(if $(filter shuffle_engine,$(1)),$(addprefix $(CURDIR)/,$(partition_libs)))'
+
+draw = $(call layout_env,$(1)) DEF=build/$(1)/$(2).def PICTURE=build/$(1)/$(2) $(3) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/draw.tcl
+
+define layout_level
+build/$(1)/1_floorplan.odb: build/synth/$(1)/$(1).v $(call setup_scripts,$(1)) flow/$(1)/floorplan.tcl \
+		flow/$(1)/scan_swap.tcl flow/common/scan.tcl $(partition_views_$(1))
+	mkdir -p build/$(1)
+	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/floorplan.tcl,build/$(1)/1_floorplan.log)
+	$(call draw,$(1),1_floorplan)
+
+build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb flow/$(1)/pdn.tcl
+	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/pdn.tcl,build/$(1)/2_pdn.log)
+	$(call draw,$(1),2_pdn,POWER=1)
+
+build/$(1)/3_place.odb: build/$(1)/2_pdn.odb flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl \
+		flow/common/timing.tcl flow/common/report.tcl constraints/$(1)_func.sdc
+	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/place.tcl,build/$(1)/3_place.log)
+	$(call draw,$(1),3_place,CONGESTION=1 $(if $(filter shuffle_engine,$(1)),DETAIL=1))
+
+floorplan-$(1): build/$(1)/1_floorplan.odb
+pdn-$(1): build/$(1)/2_pdn.odb
+place-$(1): build/$(1)/3_place.odb
+
+check-floorplan-$(1): build/$(1)/3_place.odb scripts/check_floorplan.tcl
+	$(call layout_env,$(1)) DEF=build/$(1)/3_place.def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# Partition views for the top
+define partition_views
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib &: build/$(1)/3_place.odb flow/common/abstract.tcl
+	$(call layout_env,$(1)) $(call run_layout,flow/common/abstract.tcl,build/$(1)/abstract.log)
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+layout: $(foreach level,$(LAYOUT_LEVELS),place-$(level))
+
+check-floorplan: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level))
+
+# The check must fail on a tile whose feed pin was moved to the west edge
+test-check-floorplan: build/compute_tile/3_place.odb
+	mkdir -p build/tests/check_floorplan
+	$(call layout_env,compute_tile) DEF=build/compute_tile/3_place.def \
+		BAD_DEF=build/tests/check_floorplan/pin_wrong_side.def \
+		openroad -exit -no_splash tests/cases/check_floorplan/pin_wrong_side.tcl
+	! $(call layout_env,compute_tile) DEF=build/tests/check_floorplan/pin_wrong_side.def \
+		openroad -exit -no_splash scripts/check_floorplan.tcl \
+		> build/tests/check_floorplan/pin_wrong_side.out
+	grep -v '^\[' build/tests/check_floorplan/pin_wrong_side.out | grep '^FAIL' \
+		| diff tests/cases/check_floorplan/pin_wrong_side.expected -
+
+.PHONY: layout check-floorplan test-check-floorplan

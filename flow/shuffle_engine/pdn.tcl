@@ -1,0 +1,45 @@
+# Shuffle engine top power grid
+source $::env(FLOW_DIR)/common/setup.tcl
+read_db $build_dir/1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $top_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {2 * $top_strap_pitch}] -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {2 * $top_strap_pitch}] -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays between M6 and M7 put cuts 34 nm apart, and between
+# M8 and M9 closer than the GDS check allows, so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partition grid
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+  -cells [list $tile_master $stream_master] -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# The kit gives M8 and M9 no resistance, and the grid check needs one.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+# Grid check
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $build_dir/2_pdn.odb
+write_def $build_dir/2_pdn.def

@@ -1,0 +1,4 @@
+# Top scan flops
+source $flow_dir/common/scan.tcl
+
+swap_scan_flops scan_en $asynchronous_masters

@@ -1,0 +1,45 @@
+# Shuffle engine top settings
+
+# Outline
+set die_width 428.328
+set die_height 356.94
+set core_margin 1.08
+set channel 12.0
+set spine 24.0
+set utilization_band {0.80 0.92}
+
+# Partitions
+set tile_master compute_tile
+set stream_master stream_unit
+set tile_quadrants {
+  southwest R0
+  southeast MY
+  northwest MX
+  northeast R180
+}
+set partition_grid 0.048
+set pin_keepout 1.0
+set macro_row_halo 0.54
+set macro_gutters [dict create $tile_master $spine $stream_master 2.0]
+set macro_orients [dict create $tile_master {R0 MY MX R180} $stream_master R0]
+set port_facing_macros [list $stream_master]
+
+# Pins
+set pin_layers {left M4 right M4 bottom M5 top M5}
+set pin_sides {* bottom}
+
+# Scan
+set scan_chains 12
+set top_chain_ports {10 11}
+set asynchronous_masters {DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+set supply_pin_layer M9
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60

@@ -1,0 +1,34 @@
+# Stream unit placement
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/report.tcl
+read_db $build_dir/2_pdn.odb
+source $flow_dir/common/timing.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# First placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+source $flow_dir/stream_unit/scan_stitch.tcl
+
+# Electrical repair
+# The functional constraints hold scan_en at 0, and the repair leaves the
+# loads of a constant net as they are. We lift the case for the repair, so
+# that scan_en gets its buffer tree, and set it again after.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+report_placement 3_place
+
+# Congestion
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/3_place.congestion.rpt
