@@ -28,16 +28,19 @@ module compute_tile
   output logic [TILE_CHAINS-1:0] scan_out
 );
 
+  // Cycles from a stage's operands to its output register
+  localparam int POINTWISE_DEPTH = 7;
+  localparam int DEPTHWISE_DEPTH = 8;
+
   // Slot schedule in cycles after the tag word is on feed_data
-  localparam int PIPE_DEPTH = 6;
   localparam int POINTWISE1_START = 6;
-  localparam int EXCHANGE_LOAD = POINTWISE1_START + PIPE_DEPTH + SLOT_CYCLES - 1;
+  localparam int EXCHANGE_LOAD = POINTWISE1_START + POINTWISE_DEPTH + SLOT_CYCLES - 1;
   localparam int EXCHANGE_ARRIVAL = EXCHANGE_LOAD + 3;
   localparam int DEPTHWISE_SLOTS = (EXCHANGE_ARRIVAL + 4 - POINTWISE1_START + SLOT_CYCLES - 1) / SLOT_CYCLES;
   localparam int DEPTHWISE_START = POINTWISE1_START + SLOT_CYCLES * DEPTHWISE_SLOTS;
-  localparam int DEPTHWISE_ALIGN = SLOT_CYCLES - PIPE_DEPTH % SLOT_CYCLES;
-  localparam int POINTWISE2_START = DEPTHWISE_START + PIPE_DEPTH + DEPTHWISE_ALIGN + SLOT_CYCLES;
-  localparam int RESULT_LOAD = POINTWISE2_START + PIPE_DEPTH + SLOT_CYCLES - 4;
+  localparam int DEPTHWISE_ALIGN = (SLOT_CYCLES - DEPTHWISE_DEPTH % SLOT_CYCLES) % SLOT_CYCLES;
+  localparam int POINTWISE2_START = DEPTHWISE_START + DEPTHWISE_DEPTH + DEPTHWISE_ALIGN + SLOT_CYCLES;
+  localparam int RESULT_LOAD = POINTWISE2_START + POINTWISE_DEPTH + SLOT_CYCLES - 4;
 
   // The window must shift while the line-buffer write register still holds its word
   if (DEPTHWISE_START > EXCHANGE_ARRIVAL + SLOT_CYCLES + 1) begin : g_window_check

@@ -7,7 +7,7 @@ package engine_pkg;
   localparam int CHANNELS_PER_CYCLE = LANES / 16;
 
   // Cycles from a slot tag at the tile feed input to the result_start it releases
-  localparam int TILE_LATENCY = (LANES == 32) ? 57 : 89;
+  localparam int TILE_LATENCY = (LANES == 32) ? 58 : 90;
 
   localparam int TILES = 4;
   localparam int MAX_WIDTH = 254;

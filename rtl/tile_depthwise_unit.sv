@@ -1,11 +1,12 @@
 // The depthwise stage applies 3x3 taps to the window, which holds still for a slot, for
-// CHANNELS_PER_CYCLE positions a cycle. We hold each result ALIGN cycles more than the pointwise
-// stages do, so that the last result of a slot lands just before the slot boundary and the
-// second pointwise stage can load all 16 at once.
+// CHANNELS_PER_CYCLE positions a cycle. We register the window bytes and taps of a position ahead
+// of the multipliers, since the select on the index takes about a third of the cycle. Each
+// result is held ALIGN cycles more, so that the last result of a slot lands just before the slot
+// boundary and the second pointwise stage can load all 16 at once.
 module tile_depthwise_unit
   import engine_pkg::*;
 #(
-  parameter int ALIGN = 2
+  parameter int ALIGN = 0
 ) (
   input  logic                           clk,
   input  logic [2:0][2:0][127:0]         window,
@@ -19,13 +20,13 @@ module tile_depthwise_unit
   localparam int GROUPS = 3;
   localparam int FIELD_BYTE = 18;
   localparam int SHIFT_LSB = 5;
-  localparam int FIELD_DELAY = 3;
-  localparam int WRITE_DELAY = 5 + ALIGN;
+  localparam int FIELD_DELAY = 4;
+  localparam int WRITE_DELAY = 7 + ALIGN;
 
-  logic [4:0]            shift [FIELD_DELAY];
-  logic [INDEX_BITS-1:0] index_pipe [WRITE_DELAY];
-  logic [6:0]            value [CHANNELS_PER_CYCLE];
-  logic [6:0]            aligned [ALIGN][CHANNELS_PER_CYCLE];
+  logic [4:0]                         shift [FIELD_DELAY];
+  logic [INDEX_BITS-1:0]              index_pipe [WRITE_DELAY];
+  logic [CHANNELS_PER_CYCLE-1:0][6:0] value;
+  logic [CHANNELS_PER_CYCLE-1:0][6:0] aligned_value;
 
   // Shift and output index
   always_ff @(posedge clk) begin
@@ -44,6 +45,8 @@ module tile_depthwise_unit
     logic                  half;
     logic [3:0]            position;
     logic [71:0]           taps;
+    logic [7:0]            operand [TAPS];
+    logic [71:0]           weights;
     logic signed [15:0]    product [TAPS];
     logic signed [17:0]    partial [GROUPS];
     logic signed [19:0]    sum;
@@ -61,13 +64,20 @@ module tile_depthwise_unit
 
     assign taps = half ? tap_word[143:72] : tap_word[71:0];
 
-    // Products, tap 3ky + kx on window column kx and row ky
+    // Window bytes and taps of the position, tap 3ky + kx on window column kx and row ky
     always_ff @(posedge clk) begin
       for (int row = 0; row < 3; row++) begin
         for (int column = 0; column < 3; column++) begin
-          product[3*row + column] <= $signed(window[column][row][8*position +: 8])
-                                     * $signed(taps[8*(3*row + column) +: 8]);
+          operand[3*row + column] <= window[column][row][8*position +: 8];
         end
+      end
+      weights <= taps;
+    end
+
+    // Products
+    always_ff @(posedge clk) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        product[tap] <= $signed(operand[tap]) * $signed(weights[8*tap +: 8]);
       end
     end
 
@@ -100,17 +110,25 @@ module tile_depthwise_unit
   end
 
   // Phase alignment
-  always_ff @(posedge clk) begin
-    aligned[0] <= value;
-    for (int stage = 1; stage < ALIGN; stage++) begin
-      aligned[stage] <= aligned[stage - 1];
+  if (ALIGN == 0) begin : g_direct
+    assign aligned_value = value;
+  end else begin : g_delayed
+    logic [CHANNELS_PER_CYCLE-1:0][6:0] aligned [ALIGN];
+
+    always_ff @(posedge clk) begin
+      aligned[0] <= value;
+      for (int stage = 1; stage < ALIGN; stage++) begin
+        aligned[stage] <= aligned[stage - 1];
+      end
     end
+
+    assign aligned_value = aligned[ALIGN - 1];
   end
 
   // Stage output register
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS_PER_CYCLE; channel++) begin
-      result[8*(CHANNELS_PER_CYCLE*index_pipe[WRITE_DELAY - 1] + channel) +: 8] <= {1'b0, aligned[ALIGN - 1][channel]};
+      result[8*(CHANNELS_PER_CYCLE*index_pipe[WRITE_DELAY - 1] + channel) +: 8] <= {1'b0, aligned_value[channel]};
     end
   end
 

@@ -21,7 +21,7 @@ module tile_pointwise_array
   localparam int INPUTS = 16;
   localparam int GROUPS = 4;
   localparam int FIELD_DELAY = 3;
-  localparam int WRITE_DELAY = 5;
+  localparam int WRITE_DELAY = 6;
 
   logic [127:0]          operand;
   logic [4:0]            shift [FIELD_DELAY];

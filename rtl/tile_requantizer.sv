@@ -1,4 +1,7 @@
-// Requantization of one channel to 0..127
+// The requantizer takes a 20-bit sum to 0..127 in three register stages and the caller's output
+// register. We round after the shift rather than before it. Twice the product is shifted right by
+// s, and the last stage adds the rounding bit as a carry and halves the sum, which gives the same
+// floor as adding 2^(s-1) before the shift and keeps every add at 24 bits or less.
 module tile_requantizer (
   input  logic               clk,
   input  logic signed [19:0] sum,
@@ -8,50 +11,61 @@ module tile_requantizer (
   output logic [6:0]         result
 );
 
-  logic [31:0]        rounding;
-  logic signed [31:0] scaled;
+  logic signed [23:0] product_low;
+  logic signed [23:0] product_high;
+  logic [4:0]         product_shift;
+  logic signed [7:0]  product_bias;
+  logic signed [27:0] scaled;
   logic [4:0]         scaled_shift;
   logic signed [7:0]  scaled_bias;
-  logic signed [31:0] shifted;
-  logic signed [9:0]  clipped;
+  logic signed [28:0] shifted;
+  logic signed [10:0] clipped;
+  logic               clipped_round;
   logic signed [7:0]  clipped_bias;
-  logic signed [10:0] total;
+  logic signed [11:0] total;
 
-  // Scale and round
-  assign rounding = (32'd1 << shift) >> 1;
-
+  // Nibble products
   always_ff @(posedge clk) begin
-    scaled <= sum * $signed({1'b0, multiplier}) + $signed(rounding);
-    scaled_shift <= shift;
-    scaled_bias <= bias;
+    product_low <= sum * $signed({1'b0, multiplier[3:0]});
+    product_high <= sum * $signed({1'b0, multiplier[7:4]});
+    product_shift <= shift;
+    product_bias <= bias;
+  end
+
+  // Full product
+  always_ff @(posedge clk) begin
+    scaled <= (28'(product_high) <<< 4) + 28'(product_low);
+    scaled_shift <= product_shift;
+    scaled_bias <= product_bias;
   end
 
   // Shift and clip
-  assign shifted = scaled >>> scaled_shift;
+  assign shifted = $signed({scaled, 1'b0}) >>> scaled_shift;
 
-  // We clip to -256..255 here so that the bias add is only 11 bits wide. With the bias in
-  // -128..127 the clamp below gives the same result as on the full value.
+  // We clip to -1024..1023 so that the bias add is only 12 bits wide. With the bias in -128..127
+  // the clamp below gives the same result as on the full value.
   always_ff @(posedge clk) begin
-    if (shifted > 32'sd255) begin
-      clipped <= 10'sd255;
-    end else if (shifted < -32'sd256) begin
-      clipped <= -10'sd256;
+    if (shifted > 29'sd1023) begin
+      clipped <= 11'sd1023;
+    end else if (shifted < -29'sd1024) begin
+      clipped <= -11'sd1024;
     end else begin
-      clipped <= shifted[9:0];
+      clipped <= shifted[10:0];
     end
+    clipped_round <= scaled_shift != 5'd0;
     clipped_bias <= scaled_bias;
   end
 
-  // Bias and clamp
-  assign total = 11'(clipped) + 11'(clipped_bias);
+  // Round, bias and clamp
+  assign total = 12'(clipped) + (12'(clipped_bias) <<< 1) + $signed(12'(clipped_round));
 
   always_comb begin
-    if (total < 11'sd0) begin
+    if (total < 12'sd0) begin
       result = 7'd0;
-    end else if (total > 11'sd127) begin
+    end else if (total > 12'sd255) begin
       result = 7'd127;
     end else begin
-      result = total[6:0];
+      result = total[7:1];
     end
   end
 

@@ -6,11 +6,11 @@ module tile_slot_control
   import engine_pkg::*;
 #(
   parameter int POINTWISE1_START = 6,
-  parameter int EXCHANGE_LOAD = 19,
-  parameter int EXCHANGE_ARRIVAL = 22,
+  parameter int EXCHANGE_LOAD = 20,
+  parameter int EXCHANGE_ARRIVAL = 23,
   parameter int DEPTHWISE_START = 30,
   parameter int POINTWISE2_START = 46,
-  parameter int RESULT_LOAD = 56
+  parameter int RESULT_LOAD = 57
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
