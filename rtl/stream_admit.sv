@@ -17,12 +17,12 @@ module stream_admit
   input  logic        cfg_left_edge,
   input  logic        cfg_right_edge,
   input  logic [2:0]  cfg_unit,
-  input  logic [2:0]  cfg_weight_unit,
 
   // Input buffer head
   input  logic [2:0]  head_count,
   input  logic        head_weight,
   input  logic        head_last,
+  input  logic [2:0]  head_unit,
   output logic        head_release,
 
   // Output side
@@ -47,8 +47,8 @@ module stream_admit
   output logic [2:0]  weight_word,
 
   // Status
-  output logic        strip_open,
-  output logic        weight_load,
+  output logic        status_strip_open,
+  output logic        status_weight_load,
   output logic        weight_done,
   output logic        busy
 );
@@ -60,6 +60,8 @@ module stream_admit
   logic [DRAIN_BITS-1:0] drain_count;
   logic                  drained;
 
+  logic       strip_open;
+  logic       strip_open_next;
   logic       pad_row;
   logic [7:0] column;
   logic       first_row;
@@ -75,6 +77,8 @@ module stream_admit
   logic       sending_pad;
   logic [1:0] sending_word;
 
+  logic       weight_load;
+  logic       weight_load_next;
   logic       load_sending;
   logic [2:0] load_data_word;
   logic [1:0] load_tile;
@@ -97,6 +101,7 @@ module stream_admit
   logic       start_load;
   logic       load_last_word;
   logic       load_last_beat;
+  logic       load_done;
 
   strip_tag_t     tag_fields;
   weight_header_t header_fields;
@@ -163,9 +168,22 @@ module stream_admit
   assign tag_load = admit;
 
   // Strip and row state
+  // The status port has its own copy of strip_open, and of weight_load below, so that the
+  // register driving the pin carries no internal load.
+  assign strip_open_next = start_strip | (strip_open & !(row_end & admit_pixel & head_last));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strip_open <= 1'b0;
+      status_strip_open <= 1'b0;
+    end else begin
+      strip_open <= strip_open_next;
+      status_strip_open <= strip_open_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       pad_row <= 1'b0;
       column <= 8'd0;
       first_row <= 1'b0;
@@ -174,7 +192,6 @@ module stream_admit
       strip_width <= 8'd0;
     end else begin
       if (start_strip) begin
-        strip_open <= 1'b1;
         pad_row <= 1'b0;
         first_row <= 1'b1;
         strip_width <= cfg_width;
@@ -188,7 +205,6 @@ module stream_admit
         above_last <= head_last;
       end
       if (row_end && admit_pixel && head_last) begin
-        strip_open <= 1'b0;
         pad_row <= 1'b1;
       end
       if (row_end && admit_pad) begin
@@ -263,15 +279,28 @@ module stream_admit
   assign load_last_word = load_data_word == 3'(WEIGHT_WORDS - 2);
   assign load_last_beat = (load_tile == 2'd3) && (load_memory == MEMORY_POINTWISE2) && (load_word == 3'd7);
 
+  assign weight_load_next = start_load | (weight_load & !(weight_data_load & load_last_word & load_last_beat));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_load <= 1'b0;
+      status_weight_load <= 1'b0;
+    end else begin
+      weight_load <= weight_load_next;
+      status_weight_load <= weight_load_next;
+    end
+  end
+
+  // The done pulse passes two registers, like the last word on its way to the feed pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       load_sending <= 1'b0;
+      load_done <= 1'b0;
       weight_done <= 1'b0;
     end else begin
-      weight_done <= weight_data_load && load_last_word && load_last_beat;
+      load_done <= weight_data_load && load_last_word && load_last_beat;
+      weight_done <= load_done;
       if (start_load) begin
-        weight_load <= 1'b1;
         load_sending <= 1'b0;
       end
       if (weight_header_load) begin
@@ -280,18 +309,17 @@ module stream_admit
       if (weight_data_load && load_last_word) begin
         load_sending <= 1'b0;
       end
-      if (weight_data_load && load_last_word && load_last_beat) begin
-        weight_load <= 1'b0;
-      end
     end
   end
 
+  // Load position
+  // The unit is the one that the input took in with the load's first beat.
   always_ff @(posedge clk) begin
     if (start_load) begin
       load_tile <= 2'd0;
       load_memory <= MEMORY_POINTWISE1;
       load_word <= 3'd0;
-      load_unit <= cfg_weight_unit;
+      load_unit <= head_unit;
     end
     if (weight_header_load) begin
       load_data_word <= 3'd0;

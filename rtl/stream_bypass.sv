@@ -19,8 +19,6 @@ module stream_bypass #(
   logic         write_pending;
   logic [8:0]   write_pointer;
   logic [8:0]   read_pointer;
-  logic [1:0]   data_bank;
-  logic         data_macro;
   logic [127:0] macro_data [4][2];
   logic [8:0]   occupancy;
 
@@ -38,13 +36,6 @@ module stream_bypass #(
       if (read_enable && read_bank == 2'd3) begin
         read_pointer <= read_pointer + 9'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      data_bank <= read_bank;
-      data_macro <= read_pointer[8];
     end
   end
 
@@ -67,7 +58,31 @@ module stream_bypass #(
     end
   end
 
-  assign read_data = macro_data[data_bank][data_macro];
+  // Read data select
+  // Each 32-bit slice of the read data has its own one-hot copy of the bank and macro select,
+  // since a single select would fan out over all 1024 macro outputs.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    logic [3:0][1:0] select;
+
+    always_ff @(posedge clk) begin
+      if (read_enable) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int m = 0; m < 2; m++) begin
+            select[k][m] <= read_bank == 2'(k) && read_pointer[8] == 1'(m);
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      read_data[32 * slice +: 32] = '0;
+      for (int k = 0; k < 4; k++) begin
+        for (int m = 0; m < 2; m++) begin
+          read_data[32 * slice +: 32] |= macro_data[k][m][32 * slice +: 32] & {32{select[k][m]}};
+        end
+      end
+    end
+  end
 
   // Occupancy checks
   assign occupancy = write_pointer - read_pointer;

@@ -1,4 +1,4 @@
-// Feed link output registers of the stream unit
+// Feed link registers of the stream unit
 module stream_feed
   import engine_pkg::*;
 (
@@ -22,11 +22,17 @@ module stream_feed
   output logic [TILES-1:0][31:0] feed_data,
   output logic [TILES-1:0]       feed_valid,
   output logic [TILES-1:0]       feed_start,
-  output logic [TILES-1:0]       feed_weight
+  output logic [TILES-1:0]       feed_weight,
+  output logic                   busy
 );
 
   logic [255:0] weight_beat_data;
   logic [31:0]  weight_data;
+
+  logic [TILES-1:0][31:0] link_data;
+  logic [TILES-1:0]       link_valid;
+  logic [TILES-1:0]       link_start;
+  logic [TILES-1:0]       link_weight;
 
   assign weight_beat_data = head_data[256 * weight_beat +: 256];
   assign weight_data = weight_beat_data[32 * weight_word +: 32];
@@ -43,34 +49,54 @@ module stream_feed
     assign pixel_data = branch_bytes[32 * pixel_word +: 32];
     assign weight_here = weight_tile == 2'(g);
 
+    // Link words
+    // The input buffer and the admission logic sit far from the feed pins. We build each word in a
+    // link register beside them and copy it unchanged into the feed register by the pins.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        feed_valid[g] <= 1'b0;
+        link_valid[g] <= 1'b0;
       end else begin
-        feed_valid[g] <= tag_load | pixel_load | ((weight_header_load | weight_data_load) & weight_here);
+        link_valid[g] <= tag_load | pixel_load | ((weight_header_load | weight_data_load) & weight_here);
       end
     end
 
     always_ff @(posedge clk) begin
       if (tag_load) begin
-        feed_data[g] <= tag;
-        feed_start[g] <= 1'b1;
-        feed_weight[g] <= 1'b0;
+        link_data[g] <= tag;
+        link_start[g] <= 1'b1;
+        link_weight[g] <= 1'b0;
       end else if (pixel_load) begin
-        feed_data[g] <= pixel_zero ? 32'd0 : pixel_data;
-        feed_start[g] <= 1'b0;
-        feed_weight[g] <= 1'b0;
+        link_data[g] <= pixel_zero ? 32'd0 : pixel_data;
+        link_start[g] <= 1'b0;
+        link_weight[g] <= 1'b0;
       end else if (weight_header_load && weight_here) begin
-        feed_data[g] <= weight_header;
-        feed_start[g] <= 1'b1;
-        feed_weight[g] <= 1'b1;
+        link_data[g] <= weight_header;
+        link_start[g] <= 1'b1;
+        link_weight[g] <= 1'b1;
       end else if (weight_data_load && weight_here) begin
-        feed_data[g] <= weight_data;
-        feed_start[g] <= 1'b0;
-        feed_weight[g] <= 1'b1;
+        link_data[g] <= weight_data;
+        link_start[g] <= 1'b0;
+        link_weight[g] <= 1'b1;
       end
     end
+
+    // Feed registers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        feed_valid[g] <= 1'b0;
+      end else begin
+        feed_valid[g] <= link_valid[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      feed_data[g] <= link_data[g];
+      feed_start[g] <= link_start[g];
+      feed_weight[g] <= link_weight[g];
+    end
   end
+
+  assign busy = (link_valid != '0) || (feed_valid != '0);
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

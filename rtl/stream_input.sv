@@ -1,7 +1,9 @@
-// Input skid buffer and beat buffer of the stream unit. Every item on the input is a multiple
-// of four beats (a pixel, or a weight load of 96 beats), so we keep the beat buffer as two
-// groups of four beats and always fill a group from its beat 0. The admission logic reads the
-// oldest group and releases it once its pixel or weight beats have left.
+// Input capture, skid buffer and beat buffer of the stream unit. Every stream input goes straight
+// into a capture register by the pins, and the skid buffer behind it holds the beats that the
+// registered s_axis_tready still lets in after the beat buffer has filled. Every item on the input
+// is a multiple of four beats (a pixel, or a weight load of 96 beats), so we keep the beat buffer
+// as two groups of four beats, always fill a group from its beat 0, and release the oldest group
+// once its beats have left.
 module stream_input (
   input  logic          clk,
   input  logic          rst_n,
@@ -11,100 +13,135 @@ module stream_input (
   output logic          s_axis_tready,
   input  logic          s_axis_tlast,
   input  logic          s_axis_weight,
+  input  logic [2:0]    weight_unit,
 
   output logic [1023:0] head_data,
   output logic [2:0]    head_count,
   output logic          head_weight,
   output logic          head_last,
+  output logic [2:0]    head_unit,
   input  logic          head_release,
 
   output logic          busy
 );
 
-  logic         main_valid;
-  logic [255:0] main_data;
-  logic         main_last;
-  logic         main_weight;
-  logic         skid_valid;
-  logic [255:0] skid_data;
-  logic         skid_last;
-  logic         skid_weight;
-  logic         main_valid_next;
-  logic         skid_valid_next;
-  logic         main_load;
-  logic         skid_load;
+  localparam int SKID_DEPTH = 2;
+
+  logic         capture_valid;
+  logic         capture_ready;
+  logic [255:0] capture_data;
+  logic         capture_last;
+  logic         capture_weight;
+  logic [2:0]   capture_unit;
+  logic         taken;
+
+  logic [255:0] skid_data [SKID_DEPTH];
+  logic         skid_last [SKID_DEPTH];
+  logic         skid_weight [SKID_DEPTH];
+  logic [2:0]   skid_unit [SKID_DEPTH];
+  logic [1:0]   skid_count;
+  logic [1:0]   skid_count_next;
+  logic         skid_write;
+  logic         skid_read;
+  logic         skid_empty;
   logic         push;
   logic         pop;
+  logic         group_room;
+
+  logic [255:0] beat_data;
+  logic         beat_last;
+  logic         beat_weight;
+  logic [2:0]   beat_unit;
 
   logic [255:0] group_data [2][4];
   logic [2:0]   group_count [2];
   logic [1:0]   group_weight;
   logic [1:0]   group_last;
+  logic [2:0]   group_unit [2];
   logic         write_group;
   logic         read_group;
 
-  // Skid buffer
-  assign push = s_axis_tvalid & s_axis_tready;
-  assign pop = main_valid & (group_count[write_group] != 3'd4);
-
-  always_comb begin
-    main_valid_next = main_valid;
-    skid_valid_next = skid_valid;
-    if (skid_valid) begin
-      if (pop) begin
-        skid_valid_next = 1'b0;
-      end
-    end else if (pop || !main_valid) begin
-      main_valid_next = push;
-    end else begin
-      skid_valid_next = push;
-    end
+  // Capture registers
+  // The weight unit setting is taken with each beat, so that a weight load keeps the unit that
+  // was set when its first beat was taken, however long it then waits in the buffer.
+  always_ff @(posedge clk) begin
+    capture_valid <= s_axis_tvalid;
+    capture_data <= s_axis_tdata;
+    capture_last <= s_axis_tlast;
+    capture_weight <= s_axis_weight;
+    capture_unit <= weight_unit;
   end
-
-  assign main_load = skid_valid ? pop : (pop | !main_valid);
-  assign skid_load = !skid_valid & main_valid & !pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      s_axis_tready <= 1'b0;
+      capture_ready <= 1'b0;
     end else begin
-      main_valid <= main_valid_next;
-      skid_valid <= skid_valid_next;
-      s_axis_tready <= !skid_valid_next;
+      capture_ready <= s_axis_tready;
     end
   end
 
+  assign taken = capture_valid & capture_ready;
+
+  // Skid buffer
+  // A captured beat goes straight into the beat buffer when the skid buffer is empty and the
+  // group has room, and waits in the skid buffer otherwise.
+  assign group_room = group_count[write_group] != 3'd4;
+  assign skid_empty = skid_count == 2'd0;
+  assign pop = group_room & (taken | !skid_empty);
+  assign push = taken & !(skid_empty & group_room);
+  assign skid_count_next = skid_count + 2'(push) - 2'(pop & !skid_empty);
+
   always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_data <= skid_valid ? skid_data : s_axis_tdata;
-      main_last <= skid_valid ? skid_last : s_axis_tlast;
-      main_weight <= skid_valid ? skid_weight : s_axis_weight;
-    end
-    if (skid_load) begin
-      skid_data <= s_axis_tdata;
-      skid_last <= s_axis_tlast;
-      skid_weight <= s_axis_weight;
+    if (push) begin
+      skid_data[skid_write] <= capture_data;
+      skid_last[skid_write] <= capture_last;
+      skid_weight[skid_write] <= capture_weight;
+      skid_unit[skid_write] <= capture_unit;
     end
   end
+
+  // A beat taken under s_axis_tready reaches the skid buffer two edges later. So we raise ready
+  // only when the skid buffer has room for the beat that the capture register may hold and one more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (push) begin
+        skid_write <= !skid_write;
+      end
+      if (pop && !skid_empty) begin
+        skid_read <= !skid_read;
+      end
+      s_axis_tready <= 3'(skid_count_next) + 3'(s_axis_tready) < 3'(SKID_DEPTH);
+    end
+  end
+
+  assign beat_data = skid_empty ? capture_data : skid_data[skid_read];
+  assign beat_last = skid_empty ? capture_last : skid_last[skid_read];
+  assign beat_weight = skid_empty ? capture_weight : skid_weight[skid_read];
+  assign beat_unit = skid_empty ? capture_unit : skid_unit[skid_read];
 
   // Beat groups
   for (genvar g = 0; g < 2; g++) begin : g_group
     for (genvar b = 0; b < 4; b++) begin : g_beat
       always_ff @(posedge clk) begin
         if (pop && write_group == 1'(g) && group_count[g][1:0] == 2'(b)) begin
-          group_data[g][b] <= main_data;
+          group_data[g][b] <= beat_data;
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (pop && write_group == 1'(g) && group_count[g] == 3'd0) begin
-        group_weight[g] <= main_weight;
+        group_weight[g] <= beat_weight;
+        group_unit[g] <= beat_unit;
       end
       if (pop && write_group == 1'(g) && group_count[g] == 3'd3) begin
-        group_last[g] <= main_last;
+        group_last[g] <= beat_last;
       end
     end
   end
@@ -135,12 +172,15 @@ module stream_input (
   assign head_count = group_count[read_group];
   assign head_weight = group_weight[read_group];
   assign head_last = group_last[read_group];
+  assign head_unit = group_unit[read_group];
 
-  assign busy = main_valid | skid_valid | (group_count[0] != 3'd0) | (group_count[1] != 3'd0);
+  assign busy = taken | !skid_empty | (group_count[0] != 3'd0) | (group_count[1] != 3'd0);
 
-  // Group checks
+  // Buffer checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (skid_count_next <= 2'(SKID_DEPTH))
+        else $error("input beat pushed into a full skid buffer");
       assert (!(head_release && head_count != 3'd4))
         else $error("input group released before it was full");
       assert (!(pop && head_release && write_group == read_group))

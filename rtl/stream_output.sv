@@ -2,7 +2,7 @@
 // reserves an entry of the output buffer at admission, and the four result links fill the entries
 // in the same order. Complete entries leave as four beats, each interleaving one bypass bank read
 // from the bypass delay with one tile's results, through a three-beat queue whose head is the
-// output register, so that m_axis_tready only enables registers.
+// output register, so that m_axis_tready only enables registers and picks their next state.
 module stream_output
   import engine_pkg::*;
 #(
@@ -63,11 +63,8 @@ module stream_output
   logic [1:0]            issue_beat;
   logic                  read_valid;
   logic [1:0]            read_beat;
-  logic [ENTRY_BITS-1:0] read_entry;
   logic                  read_last;
   logic                  data_valid;
-  logic [1:0]            data_beat;
-  logic [ENTRY_BITS-1:0] data_entry;
   logic                  data_last;
 
   logic [127:0]          branch_data;
@@ -80,8 +77,9 @@ module stream_output
   logic                  queue_write;
   logic                  queue_read;
   logic [1:0]            queue_space;
+  logic [1:0]            space_left;
+  logic                  queue_empty;
   logic                  take;
-  logic                  push;
   logic                  pop;
 
   function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRY_BITS-1:0] entry);
@@ -194,12 +192,9 @@ module stream_output
   always_ff @(posedge clk) begin
     if (issue) begin
       read_beat <= issue_beat;
-      read_entry <= head_entry;
       read_last <= buffer_last[head_entry] && issue_beat == 2'd3;
     end
     if (read_valid) begin
-      data_beat <= read_beat;
-      data_entry <= read_entry;
       data_last <= read_last;
     end
   end
@@ -207,9 +202,27 @@ module stream_output
   assign read_enable = read_valid;
   assign read_bank = read_beat;
 
-  // Output beat k: byte 2j from bypass bank k, byte 2j+1 from tile k
-  assign branch_data = buffer[data_entry][128 * data_beat +: 128];
+  // Branch half of a beat
+  // We take tile k's results for beat k out of the buffer in the cycle of the bypass read, into a
+  // register beside the output. Each 64-bit output lane has its own copy of the entry and beat
+  // selects, so that a select fans out only over the buffer bits of its lane.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [ENTRY_BITS-1:0] lane_entry;
+    logic [1:0]            lane_beat;
 
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        lane_entry <= head_entry;
+        lane_beat <= issue_beat;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      branch_data[32 * lane +: 32] <= buffer[lane_entry][128 * lane_beat + 32 * lane +: 32];
+    end
+  end
+
+  // Output beat k: byte 2j from bypass bank k, byte 2j+1 from tile k
   for (genvar j = 0; j < 16; j++) begin : g_byte
     assign beat_data[16 * j +: 8] = read_data[8 * j +: 8];
     assign beat_data[16 * j + 8 +: 8] = branch_data[8 * j +: 8];
@@ -218,9 +231,13 @@ module stream_output
   assign beat_last = data_last;
 
   // Output queue
+  // m_axis_tready arrives late, so every register that depends on it has both next states ready
+  // and takes the one that take or pop picks. A beat that finds the queue empty while the output
+  // register moves on goes straight to the output.
+  assign queue_empty = queue_count == 2'd0;
   assign take = !m_axis_tvalid || m_axis_tready;
   assign pop = m_axis_tvalid && m_axis_tready;
-  assign push = data_valid && !(take && queue_count == 2'd0);
+  assign space_left = queue_space - 2'(issue);
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
@@ -237,24 +254,23 @@ module stream_output
       queue_space <= 2'(QUEUE_BEATS);
       m_axis_tvalid <= 1'b0;
     end else begin
-      if (push) begin
-        queue_write <= !queue_write;
-      end
-      if (take && queue_count != 2'd0) begin
-        queue_read <= !queue_read;
-      end
-      queue_count <= queue_count + 2'(push) - 2'(take && queue_count != 2'd0);
-      queue_space <= queue_space - 2'(issue) + 2'(pop);
       if (take) begin
-        m_axis_tvalid <= (queue_count != 2'd0) || data_valid;
+        queue_write <= queue_write ^ (data_valid & !queue_empty);
+        queue_read <= queue_read ^ !queue_empty;
+        queue_count <= queue_empty ? 2'd0 : queue_count - 2'd1 + 2'(data_valid);
+        m_axis_tvalid <= !queue_empty || data_valid;
+      end else begin
+        queue_write <= queue_write ^ data_valid;
+        queue_count <= queue_count + 2'(data_valid);
       end
+      queue_space <= pop ? space_left + 2'd1 : space_left;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      m_axis_tdata <= (queue_count != 2'd0) ? queue_data[queue_read] : beat_data;
-      m_axis_tlast <= (queue_count != 2'd0) ? queue_last[queue_read] : beat_last;
+      m_axis_tdata <= queue_empty ? beat_data : queue_data[queue_read];
+      m_axis_tlast <= queue_empty ? beat_last : queue_last[queue_read];
     end
   end
 
@@ -266,8 +282,18 @@ module stream_output
     end
   end
 
-  assign output_idle = !reserve_pending && (reserved_count == '0) && !read_valid && !data_valid
-                    && (queue_count == 2'd0) && !m_axis_tvalid;
+  // Idle flag
+  // The admission reads this flag across the partition, so we register it. It can only be late
+  // in going high, since the output turns busy only through an admission, which the drain timer
+  // has already seen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_idle <= 1'b1;
+    end else begin
+      output_idle <= !reserve_pending && (reserved_count == '0) && !read_valid && !data_valid
+                  && queue_empty && !m_axis_tvalid;
+    end
+  end
 
   // Link and buffer checks
   always_ff @(posedge clk) begin

@@ -1,8 +1,8 @@
-// Stream partition of the shuffle engine. Input beats pass a skid buffer into a two-pixel buffer,
-// from which a free-running slot counter admits one pixel or padding slot per slot into the four
-// tile feed links, and weight loads go out over the same links. Results come back into an output
-// buffer whose entries are reserved at admission, and leave merged with the bypass channels,
-// which wait in SRAM meanwhile.
+// Stream partition of the shuffle engine. Input beats pass a capture register and a skid buffer
+// into a two-pixel buffer, from which a free-running slot counter admits one pixel or padding slot
+// per slot into the four tile feed links, and weight loads go out over the same links. Results come
+// back into an output buffer whose entries are reserved at admission, and leave merged with the
+// bypass channels, which wait in SRAM meanwhile.
 module stream_unit
   import engine_pkg::*;
 (
@@ -81,8 +81,12 @@ module stream_unit
   output logic [STREAM_CHAINS-1:0] scan_out
 );
 
+  // Cycles from an admission to its complete entry in the output buffer: the link and feed
+  // registers here, the top's link stations both ways, the tile, the result link register and
+  // the result words
+  localparam int FEED_STAGES = 2;
   localparam int LINK_STAGES = 1;
-  localparam int ADMIT_TO_RESULT = TILE_LATENCY + 2 * (LINK_STAGES + 1) + RESULT_WORDS;
+  localparam int ADMIT_TO_RESULT = FEED_STAGES + LINK_STAGES + TILE_LATENCY + LINK_STAGES + 1 + RESULT_WORDS;
   localparam int OUTPUT_ENTRIES = (ADMIT_TO_RESULT + SLOT_CYCLES - 1) / SLOT_CYCLES + 3;
   localparam int DRAIN_CYCLES = ADMIT_TO_RESULT + SLOT_CYCLES;
   localparam int BYPASS_LIMIT = MAX_WIDTH + 2 + OUTPUT_ENTRIES;
@@ -98,6 +102,7 @@ module stream_unit
   logic [2:0]    head_count;
   logic          head_weight;
   logic          head_last;
+  logic [2:0]    head_unit;
   logic          head_release;
   logic          input_busy;
 
@@ -123,6 +128,7 @@ module stream_unit
   logic [1:0]    weight_beat;
   logic [2:0]    weight_word;
   logic          admit_busy;
+  logic          feed_busy;
 
   logic [TILES-1:0][31:0] feed_data;
   logic [TILES-1:0]       feed_valid;
@@ -148,10 +154,12 @@ module stream_unit
     .s_axis_tready (s_axis_tready),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_weight (s_axis_tuser[0]),
+    .weight_unit   (weight_unit_q),
     .head_data     (head_data),
     .head_count    (head_count),
     .head_weight   (head_weight),
     .head_last     (head_last),
+    .head_unit     (head_unit),
     .head_release  (head_release),
     .busy          (input_busy)
   );
@@ -166,10 +174,10 @@ module stream_unit
     .cfg_left_edge      (left_edge_q),
     .cfg_right_edge     (right_edge_q),
     .cfg_unit           (unit_q),
-    .cfg_weight_unit    (weight_unit_q),
     .head_count         (head_count),
     .head_weight        (head_weight),
     .head_last          (head_last),
+    .head_unit          (head_unit),
     .head_release       (head_release),
     .credit_free        (credit_free),
     .output_idle        (output_idle),
@@ -188,8 +196,8 @@ module stream_unit
     .weight_header      (weight_header),
     .weight_beat        (weight_beat),
     .weight_word        (weight_word),
-    .strip_open         (status_strip_open),
-    .weight_load        (status_weight_load),
+    .status_strip_open  (status_strip_open),
+    .status_weight_load (status_weight_load),
     .weight_done        (status_weight_done),
     .busy               (admit_busy)
   );
@@ -213,7 +221,8 @@ module stream_unit
     .feed_data          (feed_data),
     .feed_valid         (feed_valid),
     .feed_start         (feed_start),
-    .feed_weight        (feed_weight)
+    .feed_weight        (feed_weight),
+    .busy               (feed_busy)
   );
 
   assign feed0_data = feed_data[0];
@@ -276,7 +285,7 @@ module stream_unit
     if (!rst_n_q) begin
       status_busy <= 1'b0;
     end else begin
-      status_busy <= input_busy | admit_busy | !output_idle;
+      status_busy <= input_busy | admit_busy | feed_busy | !output_idle;
     end
   end
 
