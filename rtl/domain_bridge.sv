@@ -1,7 +1,8 @@
 // Settings and status stations between the register file and the stream unit, on core_clk.
-// An event pulse from the stream unit is held until the cycle in which cfg_phase is high, at
-// whose end the register file takes it, so no event is lost or counted twice. Events that the
-// stream unit raises after its ports have closed for a reset are dropped.
+// Status and events change only at core edges that are not cfg_clk edges, so they hold still
+// across every cfg_clk edge. That keeps simulation of the gated clock free of races and gives
+// each value exactly one cfg_clk edge: an event is held until it has been offered once. Events
+// that the stream unit raises after its ports have closed for a reset are dropped.
 module domain_bridge (
   input  logic       clk,
   input  logic       rst_n,
@@ -33,8 +34,13 @@ module domain_bridge (
   output logic       weight_done
 );
 
-  logic strip_done_event;
-  logic weight_done_event;
+  logic busy_station;
+  logic strip_open_station;
+  logic weight_load_station;
+  logic strip_done_station;
+  logic weight_done_station;
+  logic strip_done_pending;
+  logic weight_done_pending;
 
   // Settings station
   always_ff @(posedge clk) begin
@@ -48,28 +54,48 @@ module domain_bridge (
   // Status station
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      strip_open <= 1'b0;
-      weight_load <= 1'b0;
-      strip_done_event <= 1'b0;
-      weight_done_event <= 1'b0;
+      busy_station <= 1'b0;
+      strip_open_station <= 1'b0;
+      weight_load_station <= 1'b0;
+      strip_done_station <= 1'b0;
+      weight_done_station <= 1'b0;
     end else begin
-      busy <= stream_busy;
-      strip_open <= stream_strip_open;
-      weight_load <= stream_weight_load;
-      strip_done_event <= stream_strip_done & port_open;
-      weight_done_event <= stream_weight_done & port_open;
+      busy_station <= stream_busy;
+      strip_open_station <= stream_strip_open;
+      weight_load_station <= stream_weight_load;
+      strip_done_station <= stream_strip_done & port_open;
+      weight_done_station <= stream_weight_done & port_open;
     end
   end
 
-  // Event hold
+  // Events waiting for a cfg_clk edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      strip_done_pending <= 1'b0;
+      weight_done_pending <= 1'b0;
+    end else if (!cfg_phase) begin
+      strip_done_pending <= 1'b0;
+      weight_done_pending <= 1'b0;
+    end else begin
+      strip_done_pending <= strip_done_pending | strip_done_station;
+      weight_done_pending <= weight_done_pending | weight_done_station;
+    end
+  end
+
+  // Offered to the register file between cfg_clk edges
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      strip_open <= 1'b0;
+      weight_load <= 1'b0;
       strip_done <= 1'b0;
       weight_done <= 1'b0;
-    end else begin
-      strip_done <= strip_done_event | (strip_done & !cfg_phase);
-      weight_done <= weight_done_event | (weight_done & !cfg_phase);
+    end else if (!cfg_phase) begin
+      busy <= busy_station;
+      strip_open <= strip_open_station;
+      weight_load <= weight_load_station;
+      strip_done <= strip_done_pending | strip_done_station;
+      weight_done <= weight_done_pending | weight_done_station;
     end
   end
 

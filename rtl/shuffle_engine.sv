@@ -81,6 +81,7 @@ module shuffle_engine
   logic         regs_bvalid;
   logic         regs_arready;
   logic         regs_rvalid;
+  logic regs_irq;
 
   logic [7:0]   reg_width;
   logic         reg_left_edge;
@@ -190,6 +191,7 @@ module shuffle_engine
   assign s_axil_bvalid = regs_bvalid & cfg_port_open;
   assign s_axil_arready = regs_arready & cfg_port_open;
   assign s_axil_rvalid = regs_rvalid & cfg_port_open;
+  assign irq = regs_irq & cfg_port_open;
 
   // Register file
   axil_regfile u_regs (
@@ -222,7 +224,7 @@ module shuffle_engine
     .status_weight_load (status_weight_load),
     .strip_done         (strip_done_event),
     .weight_done        (weight_done_event),
-    .irq                (irq)
+    .irq                (regs_irq)
   );
 
   // Settings and status stations
