@@ -113,9 +113,10 @@ m  memory
 A load starts with a beat that has ``s_axis_tuser[0] = 1`` and arrives when no strip is open.
 A strip is open from its first pixel until the beat that carries its ``tlast``. While a strip
 is open, ``s_axis_tuser`` is not read, and the beats are pixels. Once a load has started, its
-next 95 beats are taken as weights whatever their ``tuser`` and ``tlast``. The load waits,
-with ``s_axis_tready`` low, until the last output pixel of the strip before it has left the
-engine. The strip after a load uses the new weights.
+next 95 beats are taken as weights whatever their ``tuser`` and ``tlast``. No weight word
+is sent to a tile before the last output pixel of the strip before the load has left the
+engine. Until then the load's first beats wait in the input buffer (at most 12 beats), and
+the rest wait with ``s_axis_tready`` low. The strip after a load uses the new weights.
 
 A pointwise word ``w`` holds the weights of the tile's output channels ``2w`` (bytes 0 to 15)
 and ``2w + 1`` (bytes 16 to 31). Byte ``i`` of each half is the weight of the group's input
@@ -202,7 +203,8 @@ Bits not listed read as 0 and ignore writes. ``wstrb`` selects the bytes written
   an event in the same cycle as the clear wins, so the bit stays set. The load-done event comes
   when the last word of the load has been sent to its tile, which writes it before any pixel
   that follows the load reaches that tile.
-* ``irq`` is a register, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+* ``irq`` is a register, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, gated by the
+  control port's gate like the port's valid and ready outputs.
 
 The slave takes one write and one read at a time. A write is accepted once both its address
 and data are valid (``awready`` and ``wready`` rise together, for one cycle), and its response
