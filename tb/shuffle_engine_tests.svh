@@ -1,0 +1,981 @@
+// Runs of the shuffle engine bench, one task for each +test name
+
+    // Overlapping strips at full rate
+    task automatic test_workload();
+      int width;
+      int height;
+      int strips;
+      int first_row;
+      int last_row;
+      bit [1:0] flags [6];
+      real per_column;
+      cycle_limit = 40000;
+      width = 30;
+      height = 4;
+      strips = 6;
+      flags = '{2'b01, 2'b10, 2'b00, 2'b11, 2'b01, 2'b10};
+      send_random_load(3);
+      for (int s = 0; s < strips; s++) begin
+        send_strip(width, height, flags[s][0], flags[s][1], 3);
+      end
+      wait_outputs();
+
+      // Rows 0 and 1 are left out, since the pipeline is still filling.
+      first_row = 2;
+      last_row = strips * height - 1;
+      if (row_start_cycles.size() != strips * height) begin
+        fail($sformatf("%0d output rows seen, expected %0d", row_start_cycles.size(), strips * height));
+      end
+      per_column = real'(row_start_cycles[last_row] - row_start_cycles[first_row]) / real'((last_row - first_row) * (width + 2));
+      $display("FIGURE cycles_per_pixel %.2f", per_column);
+    endtask
+
+    // Identity weights
+    // With these, branch output 4o + g equals input channel 64 + 16g + o, or 0 where that is negative.
+    function automatic void identity_unit_words(output beat_t words [LOAD_BEATS]);
+      beat_t word;
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int w = 0; w < 8; w++) begin
+          word = '0;
+          word[8 * (2 * w) +: 8] = 8'd1;
+          word[8 * (16 + 2 * w + 1) +: 8] = 8'd1;
+          words[24 * tile + w] = word;
+          words[24 * tile + 16 + w] = word;
+          word = '0;
+          word[8 * 4 +: 8] = 8'd1;
+          word[8 * 13 +: 8] = 8'd1;
+          for (int field = 18; field < 30; field += 2) begin
+            word[8 * field +: 8] = 8'd1;
+          end
+          words[24 * tile + 8 + w] = word;
+        end
+      end
+    endfunction
+
+    // Single first-stage output probe
+    function automatic void probe_unit_words(input int group, input int output_channel, input int value,
+                                             output beat_t words [LOAD_BEATS]);
+      identity_unit_words(words);
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int w = 0; w < 8; w++) begin
+          words[24 * tile + w] = '0;
+          words[24 * tile + 8 + w][8 * 22 +: 32] = '0;
+        end
+      end
+      words[24 * group + 8 + output_channel / 2][8 * (23 + 2 * (output_channel % 2)) +: 8] = 8'(value);
+    endfunction
+
+    // Distinct requantization per channel
+    function automatic void distinct_unit_words(output beat_t words [LOAD_BEATS]);
+      int start;
+      int channel;
+      usable_unit_words(words);
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int stage = 0; stage < 3; stage++) begin
+          start = stimulus.below(192);
+          for (int w = 0; w < 8; w++) begin
+            for (int half = 0; half < 2; half++) begin
+              channel = 2 * w + half;
+              words[24 * tile + 8 + w][8 * (18 + 4 * stage + 2 * half) +: 8] = 8'(64 + (start + 37 * channel + 50 * stage) % 192);
+              words[24 * tile + 8 + w][8 * (19 + 4 * stage + 2 * half) +: 8] = 8'(-32 + (start + 5 * channel + 21 * stage) % 64);
+            end
+            words[24 * tile + 8 + w][240 +: 15] = {5'(12 + (w + 3 * tile + 2) % 8), 5'(11 + (w + 3 * tile + 1) % 8),
+                                                     5'(12 + (w + 3 * tile) % 8)};
+          end
+        end
+      end
+    endfunction
+
+    // One branch channel per group
+    task automatic queue_one_hot_strip(input int width, input int height, input bit left_edge, input bit right_edge,
+                                       input int unit);
+      pixel_t pixels [];
+      pixel_t outputs [];
+      pixel_t none [];
+      int strip;
+      strip = strips_queued;
+      strips_queued++;
+      pixels = new[height * (width + 2)];
+      foreach (pixels[i]) begin
+        pixels[i] = stimulus.pixel();
+        pixels[i][1023:512] = '0;
+        for (int group = 0; group < TILES; group++) begin
+          pixels[i][8 * (64 + 16 * group + stimulus.below(16)) +: 8] = 8'(stimulus.between(1, 127));
+        end
+      end
+      weights[unit].run_strip(pixels, width, height, left_edge, right_edge, outputs);
+      queue_pixels(pixels, width, height, strip);
+      queue_expected(outputs, none, 0, width, height, strip);
+      last_strip = strip;
+    endtask
+
+    // Channel shuffle, width 1
+    task automatic test_shuffle();
+      beat_t words [LOAD_BEATS];
+      int probes [3][2];
+      cycle_limit = 40000;
+      probes = '{'{1, 0}, '{3, 15}, '{2, 5}};
+
+      identity_unit_words(words);
+      send_load(0, words);
+      for (int p = 0; p < 3; p++) begin
+        probe_unit_words(probes[p][0], probes[p][1], 40 + 20 * p, words);
+        send_load(p + 1, words);
+      end
+      for (int unit = 4; unit < UNITS; unit++) begin
+        distinct_unit_words(words);
+        send_load(unit, words);
+      end
+
+      set_strip(1, 0, 0, 0);
+      queue_one_hot_strip(1, 2, 0, 0, 0);
+      set_strip(1, 1, 1, 0);
+      queue_one_hot_strip(1, 1, 1, 1, 0);
+      for (int unit = 1; unit < UNITS; unit++) begin
+        send_strip(1, 2, 1'(unit), 1'(unit / 4), unit);
+        set_strip(1, 1'(unit / 2), 1'(unit), unit);
+        queue_one_hot_strip(1, 1, 1'(unit / 2), 1'(unit), unit);
+      end
+      send_strip(1, 3, 1, 0, 6);
+    endtask
+
+    // Idle input, then widest strips
+    task automatic test_idle_end();
+      cycle_limit = 30000;
+      send_random_load(5);
+      send_strip(7, 3, 1, 0, 5);
+      waiting_for = "the strip's input beats";
+      while (input_queue.size() > 0) begin
+        tick();
+      end
+      wait_outputs(4000);
+      send_strip(254, 2, 0, 1, 5);
+      send_strip(254, 1, 1, 1, 5);
+    endtask
+
+    // Changing widths and units
+    task automatic test_widths();
+      cycle_limit = 40000;
+      send_random_load(1);
+      send_random_load(6);
+      send_strip(254, 2, 1, 0, 1);
+      send_strip(92, 2, 0, 0, 1);
+      send_strip(92, 2, 0, 1, 6);
+      send_strip(200, 2, 1, 1, 6);
+      send_strip(1, 3, 0, 0, 1);
+      send_strip(254, 1, 0, 0, 6);
+    endtask
+
+    // Gaps, stalls and sideband noise
+    task automatic test_stalls();
+      int widths [8];
+      int unit;
+      cycle_limit = 150000;
+      widths = '{1, 2, 5, 17, 40, 64, 130, 254};
+      input_gap_percent = 35;
+      sideband_noise = 1;
+      ready_mode = READY_RANDOM;
+      ready_percent = 65;
+      stall_permille = 3;
+      stall_shortest = 40;
+      stall_longest = 400;
+      send_random_load(0);
+      send_random_load(4);
+      for (int s = 0; s < 24; s++) begin
+        if (s % 8 == 7) begin
+          send_random_load(s % 16 == 7 ? 4 : 0);
+        end
+        unit = stimulus.chance(50) ? 0 : 4;
+        send_strip(widths[stimulus.below(8)], stimulus.between(1, 4), 1'(stimulus.below(2)), 1'(stimulus.below(2)), unit);
+      end
+      wait_outputs(60000);
+    endtask
+
+    // Load order and mid-strip writes
+    task automatic test_load_order();
+      int held_strip;
+      int strip;
+      int load;
+      int held;
+      cycle_limit = 40000;
+      send_random_load(2);
+      send_strip(20, 3, 1, 0, 2);
+      held_strip = last_strip;
+
+      // Hold the last two outputs
+      ready_mode = READY_BUDGET;
+      ready_budget = strip_beats_left[held_strip] - 8;
+      load = loads_queued;
+      send_random_load(2);
+      send_strip(20, 2, 1, 0, 2);
+      held = 0;
+      waiting_for = "the held output of the strip before the load";
+      while (strip_beats_left[held_strip] > 8 || held < 300) begin
+        if (strip_beats_left[held_strip] == 8) begin
+          held++;
+        end
+        tick();
+      end
+      // Only the input buffer's 12 beats of the load may be taken while the strip before it waits.
+      if (load_beats_taken.exists(load) && load_beats_taken[load] > LOAD_BEATS_BUFFERED) begin
+        fail($sformatf("%0d beats of the weight load were taken with %0d output beats of the strip before it waiting",
+                       load_beats_taken[load], strip_beats_left[held_strip]));
+      end
+      ready_mode = READY_ALWAYS;
+      wait_outputs();
+
+      // Mid-strip settings write
+      send_strip(16, 4, 1, 0, 2);
+      strip = last_strip;
+      wait_strip_started(strip);
+      write_register(STRIP_WIDTH, 9);
+      write_register(STRIP_CTRL, control_value(0, 1, 2));
+      if (strip_beats_left[strip] == 0 || input_queue.size() == 0) begin
+        fail("bench error: the settings were not written in the middle of the strip");
+      end
+      wait_cycles(SETTINGS_LEAD_CYCLES);
+      queue_strip(9, 2, 0, 1, 2, strip);
+      send_random_load(5);
+      send_strip(9, 2, 1, 1, 5);
+    endtask
+
+    // Edge flags and racing writes
+    task automatic test_edge_flags();
+      int width;
+      int base;
+      int strip;
+      int previous;
+      int flags;
+      int delay;
+      int old_count;
+      int new_count;
+      longint unsigned gap;
+      int racy [$];
+      longint unsigned racy_accept [int];
+      cycle_limit = 40000;
+      send_random_load(6);
+
+      // Left edge, then right edge
+      width = 30;
+      base = row_start_cycles.size();
+      send_strip(width, 3, 1, 0, 6);
+      send_strip(width, 3, 0, 1, 6);
+      wait_outputs();
+      gap = row_start_cycles[base + 3] - row_start_cycles[base + 2];
+      if (gap > longint'(3 * (width + 2) * SLOT_CYCLES / 2)) begin
+        fail($sformatf("%0d cycles between the last output row of a strip and the first of the next, expected %0d",
+                       gap, (width + 2) * SLOT_CYCLES));
+      end
+
+      // Every second write races the admission of its strip, which may then take either flags, but only one set.
+      previous = 2;
+      for (int j = 0; j < 24; j++) begin
+        flags = (previous + 1) % 4;
+        if (j % 2 == 0) begin
+          send_strip(3, 2, flags[0], flags[1], 6);
+        end else begin
+          delay = 8 * (j / 2);
+          queue_strip(3, 2, flags[0], flags[1], 6, strip, 1, previous[0], previous[1]);
+          waiting_for = "the first beat of a racing strip";
+          while (!strip_first_beat_cycle.exists(strip)) begin
+            tick();
+          end
+          wait_cycles(delay);
+          write_register(STRIP_CTRL, control_value(flags[0], flags[1], 6));
+          racy.push_back(strip);
+          racy_accept[strip] = write_accept_cycle;
+          wait_cycles(SETTINGS_LEAD_CYCLES);
+        end
+        previous = flags;
+      end
+      wait_outputs();
+
+      old_count = 0;
+      new_count = 0;
+      foreach (racy[i]) begin
+        strip = racy[i];
+        if (racy_accept[strip] > strip_first_output_cycle[strip] && strip_choice[strip] != 2) begin
+          fail($sformatf("strip %0d took the flags of a write that landed after its first output", strip));
+        end
+        if (strip_choice[strip] == 1) begin
+          new_count++;
+        end else begin
+          old_count++;
+        end
+      end
+      $display("edge_flags: %0d racing strips took the new flags, %0d the old", new_count, old_count);
+    endtask
+
+    // Core reset alone
+    task automatic test_core_reset();
+      int strip;
+      int start;
+      logic [31:0] value;
+      cycle_limit = 40000;
+      send_random_load(0);
+      send_random_load(1);
+      write_register(IRQ_ENABLE, 2);
+      ready_mode = READY_RANDOM;
+      ready_percent = 80;
+
+      // Reset mid-strip
+      send_strip(40, 4, 1, 0, 0);
+      strip = last_strip;
+      wait_strip_started(strip);
+      wait_cycles(100);
+      write_register(IRQ_STATUS, 3);
+      if (strip_beats_left[strip] == 0) begin
+        fail("bench error: the strip ended before the reset");
+      end
+      core_rst_n = 1'b0;
+      lose_traffic();
+      fork
+        expect_register(STRIP_WIDTH, 40);
+        wait_cycles(RESET_CYCLES);
+      join
+      core_rst_n = 1'b1;
+      fork
+        expect_register(IRQ_STATUS, 0);
+        send_strip(40, 2, 1, 0, 0);
+      join
+      expect_register(STRIP_CTRL, control_value(1, 0, 0));
+      expect_register(WEIGHT_UNIT, 1);
+      expect_register(IRQ_ENABLE, 2);
+      wait_outputs();
+      wait_cycles(50);
+      expect_register(STATUS, 0);
+
+      // Reset mid-load
+      ready_mode = READY_ALWAYS;
+      write_register(IRQ_STATUS, 3);
+      input_gap_percent = 50;
+      start = int'(input_beats_taken);
+      send_random_load(1);
+      waiting_for = "40 beats of the weight load";
+      while (int'(input_beats_taken) < start + 40) begin
+        tick();
+      end
+      core_reset();
+      unit_loaded[1] = 0;
+      input_gap_percent = 0;
+      wait_cycles(20);
+      read_register(IRQ_STATUS, value);
+      if (value[1] !== 1'b0) begin
+        fail("weight load done raised for a load cut off by core reset");
+      end
+      send_strip(13, 2, 0, 1, 0);
+      send_random_load(1);
+      send_strip(13, 3, 1, 1, 1);
+      wait_outputs();
+
+      // Reset with output held
+      ready_mode = READY_BUDGET;
+      ready_budget = 5;
+      send_strip(6, 2, 0, 0, 1);
+      waiting_for = "an output beat held by m_axis_tready";
+      while (!(strip_beats_left[last_strip] == 4 * 6 * 2 - 5 && seen_m_tvalid === 1'b1)) begin
+        tick();
+      end
+      wait_cycles(10);
+      core_rst_n = 1'b0;
+      lose_traffic();
+      wait_cycles(RESET_CYCLES);
+      core_rst_n = 1'b1;
+      ready_mode = READY_ALWAYS;
+      send_strip(6, 2, 0, 0, 1);
+    endtask
+
+    // Configuration reset, then access
+    task automatic cfg_reset_then_access(input logic [7:0] address, input logic [31:0] expected);
+      longint unsigned released;
+      logic [31:0] value;
+      cfg_rst_n = 1'b0;
+      forget_registers();
+      wait_cycles(RESET_CYCLES);
+      cfg_rst_n = 1'b1;
+      released = cycle;
+      read_register(address, value);
+      if (value !== expected) begin
+        fail($sformatf("register 0x%02h reads 0x%08h after configuration reset, expected 0x%08h", address, value, expected));
+      end
+      if (read_accept_cycle - released > longint'(2 * CFG_ACCEPT_EDGES)) begin
+        fail($sformatf("first access accepted %0d core cycles after configuration reset release", read_accept_cycle - released));
+      end
+    endtask
+
+    // Configuration reset alone
+    task automatic test_cfg_reset();
+      int strip;
+      int launches;
+      logic [1:0] response;
+      logic [31:0] value;
+      bit aborted;
+      cycle_limit = 40000;
+      send_random_load(0);
+      send_random_load(2);
+      write_register(IRQ_ENABLE, 3);
+
+      // Strip keeps captured settings
+      send_strip(24, 5, 0, 1, 2);
+      strip = last_strip;
+      wait_strip_started(strip);
+      cfg_reset_then_access(ID, ID_VALUE);
+      if (strip_beats_left[strip] == 0) begin
+        fail("bench error: the strip ended before the configuration reset");
+      end
+      expect_register(STRIP_WIDTH, 1);
+      expect_register(STRIP_CTRL, 0);
+      expect_register(WEIGHT_UNIT, 0);
+      expect_register(IRQ_ENABLE, 0);
+      waiting_for = "the outputs of the strip after configuration reset";
+      while (expected_queue.size() > 0) begin
+        if (seen_irq !== 1'b0) begin
+          fail("irq high after configuration reset with IRQ_ENABLE cleared");
+        end
+        tick();
+      end
+
+      // Next strip on reset values
+      send_strip(1, 2, 0, 0, 0);
+      wait_outputs();
+
+      // Reset at each transfer cycle
+      for (int side = 0; side < 2; side++) begin
+        for (int offset = 0; offset < 10; offset++) begin
+          write_register(STRIP_WIDTH, 100 + offset);
+          write_register(STRIP_CTRL, 32'h51);
+          launches = side == 0 ? write_launches : read_launches;
+          fork
+            begin
+              if (side == 0) begin
+                axil_write(STRIP_CTRL, 32'h23, 4'hF, response, aborted);
+              end else begin
+                axil_read(STRIP_WIDTH, value, response, aborted);
+              end
+            end
+            begin
+              wait ((side == 0 ? write_launches : read_launches) != launches);
+              wait_cycles(offset);
+              cfg_reset_then_access(STRIP_WIDTH, 1);
+            end
+          join
+          if (!aborted && side == 1 && (response !== OKAY || value !== 100 + offset)) begin
+            fail($sformatf("read before configuration reset gave 0x%08h, bresp %b", value, response));
+          end
+          expect_register(STRIP_CTRL, 0);
+        end
+      end
+    endtask
+
+    // Both resets
+    task automatic test_both_resets();
+      int strip;
+      int launches;
+      logic [1:0] response;
+      logic [31:0] value;
+      bit aborted;
+      cycle_limit = 40000;
+      send_random_load(0);
+      write_register(IRQ_ENABLE, 1);
+      send_strip(5, 1, 1, 1, 0);
+      wait_outputs();
+      wait_cycles(20);
+      if (seen_irq !== 1'b1) begin
+        fail("irq low after a strip with strip done enabled");
+      end
+
+      // Together, in traffic
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      send_strip(12, 3, 1, 1, 0);
+      strip = last_strip;
+      wait_strip_started(strip);
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      lose_traffic();
+      forget_registers();
+      wait_cycles(RESET_CYCLES);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      wait_cycles(4);
+      if (seen_irq !== 1'b0) begin
+        fail("irq high after the common reset");
+      end
+      expect_register(IRQ_STATUS, 0);
+      expect_register(IRQ_ENABLE, 0);
+      expect_register(STRIP_WIDTH, 1);
+      send_strip(1, 2, 0, 0, 0);
+      wait_outputs();
+
+      // Configuration released first
+      send_strip(12, 3, 0, 1, 0);
+      wait_strip_started(last_strip);
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      lose_traffic();
+      forget_registers();
+      wait_cycles(RESET_CYCLES);
+      cfg_rst_n = 1'b1;
+      wait_cycles(5);
+      core_rst_n = 1'b1;
+      expect_register(ID, ID_VALUE);
+      send_strip(3, 2, 1, 0, 0);
+      wait_outputs();
+
+      // Core released first
+      send_strip(3, 4, 0, 0, 0);
+      wait_strip_started(last_strip);
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      lose_traffic();
+      forget_registers();
+      wait_cycles(RESET_CYCLES);
+      core_rst_n = 1'b1;
+      wait_cycles(7);
+      cfg_rst_n = 1'b1;
+      expect_register(STRIP_CTRL, 0);
+      send_strip(1, 1, 0, 0, 0);
+      wait_outputs();
+
+      // Core reset during a write
+      ready_mode = READY_ALWAYS;
+      for (int offset = 0; offset < 8; offset++) begin
+        write_register(STRIP_WIDTH, 50);
+        launches = write_launches;
+        fork
+          axil_write(STRIP_WIDTH, 60 + offset, 4'hF, response, aborted);
+          begin
+            wait (write_launches != launches);
+            wait_cycles(offset);
+            core_rst_n = 1'b0;
+            lose_traffic();
+            wait_cycles(RESET_CYCLES);
+            core_rst_n = 1'b1;
+          end
+        join
+        read_register(STRIP_WIDTH, value);
+        if (response === OKAY && value !== 60 + offset || response === SLVERR && value !== 50
+            || response !== OKAY && response !== SLVERR) begin
+          fail($sformatf("write during core reset: bresp %b, STRIP_WIDTH reads %0d", response, value));
+        end
+        current_width = int'(value);
+        wait_cycles(20);
+      end
+      send_strip(2, 2, 0, 1, 0);
+    endtask
+
+    // Clear against strip done
+    // A clear accepted a cfg_clk cycle or more before irq rises must lose to the event, and one a cycle or more
+    // after must win. The cycle of the rise itself may go either way.
+    task automatic sweep_irq_clear(output bit hit_before, output bit hit_same);
+      int strip;
+      longint unsigned irq_rise;
+      longint unsigned accept;
+      logic [31:0] value;
+      logic [1:0] response;
+      bit aborted;
+      hit_before = 0;
+      hit_same = 0;
+      set_strip(1, 0, 0, 0);
+      write_register(IRQ_ENABLE, 1);
+      for (int trial = 0; trial < 24; trial++) begin
+        write_register(IRQ_STATUS, 3);
+        ready_mode = READY_BUDGET;
+        ready_budget = 3;
+        queue_strip(1, 1, 0, 0, 0, strip);
+        waiting_for = "the last output beat of the strip";
+        while (!(strip_beats_left[strip] == 1 && seen_m_tvalid === 1'b1)) begin
+          tick();
+        end
+        wait_cycles(6);
+        if (seen_irq !== 1'b0) begin
+          fail("irq high before the strip ended");
+        end
+        irq_rise = 0;
+        fork
+          begin
+            wait_cycles(12);
+            axil_write(IRQ_STATUS, 1, 4'hF, response, aborted);
+          end
+          begin
+            wait_cycles(trial);
+            ready_budget = 1;
+          end
+          begin
+            for (int edges = 0; edges < 60 && irq_rise == 0; edges++) begin
+              cfg_edge();
+              if (seen_irq === 1'b1) begin
+                irq_rise = cycle - 2;
+              end
+            end
+          end
+        join
+        accept = write_accept_cycle;
+        wait_outputs();
+        wait_cycles(8);
+        read_register(IRQ_STATUS, value);
+        if (irq_rise == 0) begin
+          fail($sformatf("strip done lost: irq never rose with the clear accepted at cycle %0d and the last beat at %0d",
+                         accept, strip_last_output_cycle[strip]));
+        end
+        if (accept + 2 <= irq_rise && value[0] !== 1'b1) begin
+          fail($sformatf("IRQ_STATUS cleared by a write accepted at cycle %0d, before the event that raised irq at %0d",
+                         accept, irq_rise));
+        end
+        if (accept >= irq_rise + 2 && value[0] !== 1'b0) begin
+          fail($sformatf("IRQ_STATUS not cleared by a write accepted at cycle %0d, after irq rose at %0d", accept, irq_rise));
+        end
+        hit_before |= accept + 2 == irq_rise;
+        hit_same |= accept == irq_rise;
+        if (accept + 2 == irq_rise || accept == irq_rise) begin
+          $display("registers: clear accepted %0d core cycles before irq rose, IRQ_STATUS then reads %0d", irq_rise - accept,
+                   value[0]);
+        end
+      end
+      ready_mode = READY_ALWAYS;
+      write_register(IRQ_STATUS, 3);
+      write_register(IRQ_ENABLE, 0);
+    endtask
+
+    // Register map and interrupts
+    task automatic test_registers();
+      logic [31:0] value;
+      logic [1:0] response;
+      bit aborted;
+      bit hit_before;
+      bit hit_same;
+      longint unsigned write_latency;
+      longint unsigned read_latency;
+      int start;
+      logic [7:0] address;
+      logic [7:0] bad_addresses [8];
+      cycle_limit = 40000;
+      bad_addresses = '{8'h05, 8'h06, 8'h0B, 8'h13, 8'h1C, 8'h20, 8'h80, 8'hFC};
+
+      // Reset values
+      expect_register(ID, ID_VALUE);
+      expect_register(STRIP_WIDTH, 1);
+      expect_register(STRIP_CTRL, 0);
+      expect_register(WEIGHT_UNIT, 0);
+      expect_register(STATUS, 0);
+      expect_register(IRQ_STATUS, 0);
+      expect_register(IRQ_ENABLE, 0);
+
+      // Fields, reserved bits, strobes
+      axil_response_delay = 3;
+      write_register(STRIP_WIDTH, 32'hFFFF_FFFE);
+      expect_register(STRIP_WIDTH, 32'hFE);
+      write_register(STRIP_CTRL, 32'hFFFF_FFFF);
+      expect_register(STRIP_CTRL, 32'h73);
+      write_register(WEIGHT_UNIT, 32'hFFFF_FFFF);
+      expect_register(WEIGHT_UNIT, 32'h7);
+      write_register(IRQ_ENABLE, 32'hFFFF_FFFF);
+      expect_register(IRQ_ENABLE, 32'h3);
+      write_register(STRIP_CTRL, 32'h0000_0042);
+      expect_register(STRIP_CTRL, 32'h42);
+      write_register(IRQ_ENABLE, 0);
+      write_register(STRIP_WIDTH, 32'h1234_5678, 4'b0001);
+      expect_register(STRIP_WIDTH, 32'h78);
+      write_register(STRIP_WIDTH, 32'h0000_0011, 4'b0010);
+      write_register(STRIP_WIDTH, 32'h0000_0022, 4'b0000);
+      expect_register(STRIP_WIDTH, 32'h78);
+      write_register(STRIP_CTRL, 32'hFFFF_FF00, 4'b1110);
+      expect_register(STRIP_CTRL, 32'h42);
+      write_register(WEIGHT_UNIT, 32'h0000_0005, 4'b1110);
+      expect_register(WEIGHT_UNIT, 32'h7);
+      write_register(ID, 32'h0);
+      write_register(STATUS, 32'hFFFF_FFFF);
+      expect_register(ID, ID_VALUE);
+      expect_register(STATUS, 0);
+
+      // Error responses
+      write_register(STRIP_WIDTH, 0, 4'hF, SLVERR);
+      write_register(STRIP_WIDTH, 255, 4'hF, SLVERR);
+      write_register(STRIP_WIDTH, 32'h0000_0100, 4'b0001, SLVERR);
+      write_register(STRIP_WIDTH, 32'h0000_00FF, 4'b0011, SLVERR);
+      expect_register(STRIP_WIDTH, 32'h78);
+      write_register(STRIP_WIDTH, 32'h0000_00FF, 4'b0010);
+      write_register(STRIP_WIDTH, 254);
+      write_register(STRIP_WIDTH, 1);
+      expect_register(STRIP_WIDTH, 1);
+      for (int i = 0; i < 8; i++) begin
+        address = bad_addresses[i];
+        read_register(address, value, SLVERR);
+        if (value !== 0) begin
+          fail($sformatf("read of 0x%02h with SLVERR returned 0x%08h", address, value));
+        end
+        write_register(address, 32'h0000_0033, 4'hF, SLVERR);
+      end
+      expect_register(STRIP_WIDTH, 1);
+      expect_register(STRIP_CTRL, 32'h42);
+      axil_response_delay = 0;
+
+      // Read and write together
+      write_register(STRIP_CTRL, 32'h31);
+      expect_register(STRIP_CTRL, 32'h31);
+      write_latency = write_accept_cycle - write_launch_cycle;
+      read_latency = read_accept_cycle - read_launch_cycle;
+      fork
+        begin
+          repeat (int'(read_latency > write_latency ? (read_latency - write_latency) / 2 : 0)) begin
+            cfg_edge();
+          end
+          axil_write(STRIP_CTRL, 32'h52, 4'hF, response, aborted);
+        end
+        begin
+          repeat (int'(write_latency > read_latency ? (write_latency - read_latency) / 2 : 0)) begin
+            cfg_edge();
+          end
+          axil_read(STRIP_CTRL, value, response, aborted);
+        end
+      join
+      if (read_accept_cycle != write_accept_cycle) begin
+        fail($sformatf("bench error: read accepted at cycle %0d and write at %0d", read_accept_cycle, write_accept_cycle));
+      end
+      if (value !== 32'h31) begin
+        fail($sformatf("read accepted with a write of 0x52 returned 0x%08h, expected the old 0x31", value));
+      end
+      expect_register(STRIP_CTRL, 32'h52);
+      write_register(STRIP_CTRL, 0);
+
+      // Busy with output stalled
+      send_random_load(0);
+      wait_outputs();
+      wait_status_idle();
+      write_register(IRQ_STATUS, 3);
+      ready_mode = READY_BUDGET;
+      ready_budget = 0;
+      send_strip(254, 2, 0, 0, 0);
+      wait_cycles(800);
+      read_register(STATUS, value);
+      if (input_queue.size() == 0 || value !== 32'h3) begin
+        fail($sformatf("STATUS reads 0x%08h with a strip open and waiting, expected 0x3", value));
+      end
+      ready_mode = READY_ALWAYS;
+      wait_outputs();
+      wait_cycles(100);
+      expect_register(STATUS, 0);
+      expect_register(IRQ_STATUS, 1);
+      if (seen_irq !== 1'b0) begin
+        fail("irq high with IRQ_ENABLE clear");
+      end
+      write_register(IRQ_ENABLE, 1);
+      wait_cycles(8);
+      if (seen_irq !== 1'b1) begin
+        fail("irq low with strip done pending and enabled");
+      end
+      write_register(IRQ_STATUS, 1);
+      wait_cycles(8);
+      if (seen_irq !== 1'b0) begin
+        fail("irq high after strip done was cleared");
+      end
+      write_register(IRQ_ENABLE, 0);
+
+      // Weight load status
+      start = int'(input_beats_taken);
+      send_random_load(7);
+      waiting_for = "30 beats of the weight load";
+      while (int'(input_beats_taken) < start + 30) begin
+        tick();
+      end
+      stream_pause = 1;
+      wait_cycles(20);
+      read_register(STATUS, value);
+      if (value[31:1] !== 31'h2) begin
+        fail($sformatf("STATUS reads 0x%08h in the middle of a weight load, expected weight load in progress alone", value));
+      end
+      expect_register(IRQ_STATUS, 0);
+      stream_pause = 0;
+      wait_outputs();
+      wait_status_idle();
+      expect_register(IRQ_STATUS, 2);
+      write_register(IRQ_ENABLE, 2);
+      wait_cycles(8);
+      if (seen_irq !== 1'b1) begin
+        fail("irq low with weight load done pending and enabled");
+      end
+      write_register(IRQ_STATUS, 2);
+      wait_cycles(8);
+      if (seen_irq !== 1'b0) begin
+        fail("irq high after weight load done was cleared");
+      end
+      send_strip(4, 2, 0, 0, 7);
+      wait_outputs();
+      write_register(IRQ_STATUS, 3);
+
+      // Clear meets event
+      sweep_irq_clear(hit_before, hit_same);
+      if (!hit_before || !hit_same) begin
+        fail("bench error: the clear never met the strip done event in the cycles around it");
+      end
+    endtask
+
+    // Python model test cases
+    logic [63:0] steps [0:255];
+    logic [258:0] inputs [0:4095];
+    logic [256:0] expected_beats [0:2047];
+    logic [31:0] counts [0:2];
+    string case_root;
+
+    task automatic run_case(input string name);
+      unit_weights case_weights [UNITS];
+      beat_t words [LOAD_BEATS];
+      pixel_t pixels [];
+      pixel_t outputs [];
+      pixel_t none [];
+      logic [256:0] model_beats [$];
+      int case_width;
+      int case_unit;
+      int case_control;
+      int next_input;
+      int end_input;
+      int strip_beats;
+      int height;
+      int strip;
+      int first_strip;
+      int strip_count;
+      int drained;
+      int expected_base;
+      int strip_sizes [$];
+      input_beat_t beat;
+      output_beat_t entry;
+
+      counts = '{default: '0};
+      $readmemh($sformatf("%s/%s/counts.hex", case_root, name), counts);
+      if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0 || counts[0] > 256 || counts[1] > 4096 || counts[2] > 2048) begin
+        fail($sformatf("case %s: counts %0d %0d %0d unreadable or too large", name, counts[0], counts[1], counts[2]));
+      end
+      $readmemh($sformatf("%s/%s/steps.hex", case_root, name), steps);
+      $readmemh($sformatf("%s/%s/input.hex", case_root, name), inputs);
+      $readmemh($sformatf("%s/%s/expected.hex", case_root, name), expected_beats);
+
+      // Bench model on same input
+      for (int unit = 0; unit < UNITS; unit++) begin
+        case_weights[unit] = new();
+      end
+      case_width = 1;
+      case_control = 0;
+      case_unit = 0;
+      next_input = 0;
+      for (int s = 0; s < int'(counts[0]); s++) begin
+        if (int'(steps[s][63:56]) == STEP_WRITE && steps[s][47:40] == STRIP_WIDTH) begin
+          case_width = int'(steps[s][7:0]);
+        end else if (int'(steps[s][63:56]) == STEP_WRITE && steps[s][47:40] == STRIP_CTRL) begin
+          case_control = int'(steps[s][6:0]);
+        end else if (int'(steps[s][63:56]) == STEP_WRITE && steps[s][47:40] == WEIGHT_UNIT) begin
+          case_unit = int'(steps[s][2:0]);
+        end else if (int'(steps[s][63:56]) == STEP_SEND) begin
+          end_input = next_input + int'(steps[s][31:0]);
+          while (next_input < end_input) begin
+            if (inputs[next_input][256]) begin
+              for (int i = 0; i < LOAD_BEATS; i++) begin
+                words[i] = inputs[next_input + i][255:0];
+              end
+              case_weights[case_unit].decode(words);
+              next_input += LOAD_BEATS;
+            end else begin
+              strip_beats = 0;
+              while (!inputs[next_input + strip_beats][258]) begin
+                strip_beats++;
+              end
+              strip_beats++;
+              height = strip_beats / (4 * (case_width + 2));
+              pixels = new[strip_beats / 4];
+              foreach (pixels[i]) begin
+                for (int k = 0; k < 4; k++) begin
+                  pixels[i][256 * k +: 256] = inputs[next_input + 4 * i + k][255:0];
+                end
+              end
+              case_weights[case_control >> 4].run_strip(pixels, case_width, height, case_control[0], case_control[1], outputs);
+              foreach (outputs[i]) begin
+                for (int k = 0; k < 4; k++) begin
+                  model_beats.push_back({1'(i == outputs.size() - 1 && k == 3), outputs[i][256 * k +: 256]});
+                end
+              end
+              strip_sizes.push_back(4 * case_width * height);
+              next_input += strip_beats;
+            end
+          end
+        end
+      end
+      if (model_beats.size() != int'(counts[2])) begin
+        fail($sformatf("case %s: the bench's model gives %0d output beats, the Python model %0d", name, model_beats.size(),
+                       counts[2]));
+      end
+      foreach (model_beats[i]) begin
+        if (model_beats[i] !== expected_beats[i]) begin
+          fail($sformatf("case %s: models differ at output beat %0d: bench %s, Python %s", name, i, beat_text(model_beats[i]),
+                         beat_text(expected_beats[i])));
+        end
+      end
+
+      // Python expected beats
+      first_strip = strips_queued;
+      expected_base = 0;
+      foreach (strip_sizes[i]) begin
+        strip = strips_queued;
+        strips_queued++;
+        for (int b = 0; b < strip_sizes[i]; b++) begin
+          entry.expected = expected_beats[expected_base + b];
+          entry.alternative = '0;
+          entry.has_alternative = 0;
+          entry.strip = strip;
+          entry.row = -1;
+          entry.column = b / 4;
+          entry.beat = b % 4;
+          entry.row_start = 0;
+          expected_queue.push_back(entry);
+        end
+        strip_choice[strip] = 1;
+        strip_beats_left[strip] = strip_sizes[i];
+        expected_base += strip_sizes[i];
+      end
+
+      // Steps through the engine
+      next_input = 0;
+      strip = first_strip;
+      drained = int'(outputs_taken);
+      for (int s = 0; s < int'(counts[0]); s++) begin
+        case (int'(steps[s][63:56]))
+          STEP_WRITE: begin
+            write_register(steps[s][47:40], steps[s][31:0]);
+            wait_cycles(SETTINGS_LEAD_CYCLES);
+          end
+          STEP_SEND: begin
+            for (int i = 0; i < int'(steps[s][31:0]); i++) begin
+              beat.data = inputs[next_input][255:0];
+              beat.user = inputs[next_input][257:256];
+              beat.last = inputs[next_input][258];
+              beat.strip = -1;
+              beat.load = -1;
+              beat.first = 0;
+              input_queue.push_back(beat);
+              next_input++;
+            end
+            waiting_for = "the case's input beats";
+            while (input_queue.size() > 0) begin
+              tick();
+            end
+          end
+          STEP_DRAIN: begin
+            waiting_for = "the case's outputs";
+            while (int'(outputs_taken) - drained < int'(steps[s][31:0])) begin
+              tick();
+            end
+          end
+          default: fail($sformatf("case %s: unknown step %h", name, steps[s]));
+        endcase
+      end
+      wait_outputs();
+      $display("vectors: case %s, %0d output beats as the Python model gives", name, counts[2]);
+    endtask
+
+    task automatic test_vectors();
+      cycle_limit = 40000;
+      if (!$value$plusargs("case_root=%s", case_root)) begin
+        case_root = "tests/cases";
+      end
+      run_case("basic");
+      run_case("units");
+      run_case("extremes");
+    endtask
