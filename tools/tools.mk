@@ -1,0 +1,32 @@
+# Synthesis, layout, simulation and equivalence commands
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+TOOL_THREADS ?= 4
+
+GATESYN_VERSION := $(shell $(GATESYN) --version 2>&1)
+
+# Synthesis of one level
+# $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,BLACKBOXES,LIBERTY)
+synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_SOURCES='$(4)' \
+	SYNTH_BLACKBOXES='$(5)' SYNTH_LIBERTY='$(6)' SYNTH_THREADS=$(TOOL_THREADS) \
+	$(GATESYN) --run-record $(2)/run.json tools/synth.tcl
+
+# Figures of a synthesis log as one CSV row
+# $(call summarize_synthesis,TOP,LOG)
+summarize_synthesis = python3 tools/synth_summary.py --header $(1) $(2)
+
+# RTL lint, with macros and kit cells as trusted models
+# $(call lint_rtl,TOP,SOURCES,MODELS)
+lint_rtl = $(GATESYN) lint --top $(1) --rules chip --empty-blackboxes $(addprefix --ours ,$(3)) $(2)
+
+# One layout script, with its log
+# $(call run_layout,SCRIPT,LOG)
+run_layout = $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
+# Equivalence of a netlist with its RTL
+# $(call prove_netlist,TOP,SYNTH_DIR,SOURCES,BLACKBOXES,LIBERTY,RESETS,NETLIST)
+prove_netlist = TOOL_THREADS=$(TOOL_THREADS) tools/prove_netlist.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' $(7)
