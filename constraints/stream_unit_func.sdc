@@ -1,0 +1,78 @@
+# Stream unit, functional mode
+
+# core_clk
+create_clock -name core_clk -period 741 [get_ports core_clk]
+set_clock_uncertainty -setup 22 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# The top's tree reaches our clock pin 290 ps after its core_clk port.
+set_clock_latency -source 290 [get_clocks core_clk]
+
+# Until our own tree is built, we take the registers at their budgeted arrival of 470 ps, so that
+# port budgets and registers count from the same edge. A propagated clock ignores this line.
+set_clock_latency 180 [get_clocks core_clk]
+
+# Test inputs
+# Test mode and scan shift are off in functional operation.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The bypass SRAMs have a typical view only, so their delays carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Hop budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set input_max 500
+set input_min 50
+set output_max [expr {741 - 180}]
+
+# The top's station register is clocked up to 25 ps after the mean arrival and needs up to 20 ps
+# of hold at its D pin. We take the wire to it as zero, so an output holds until 45 ps after the mean.
+set output_min -45
+
+# Input stream
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready}]
+set_input_delay {*}$core_outside -max $input_max $stream_inputs
+set_input_delay {*}$core_outside -min $input_min $stream_inputs
+
+# Output stream
+set stream_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core_outside -max $output_max $stream_outputs
+set_output_delay {*}$core_outside -min $output_min $stream_outputs
+
+# Feed links
+set feed_outputs [get_ports {feed*_data* feed*_valid feed*_start feed*_weight}]
+set_output_delay {*}$core_outside -max $output_max $feed_outputs
+set_output_delay {*}$core_outside -min $output_min $feed_outputs
+
+# Result links
+set result_inputs [get_ports {result*_data* result*_valid result*_start}]
+set_input_delay {*}$core_outside -max $input_max $result_inputs
+set_input_delay {*}$core_outside -min $input_min $result_inputs
+
+# Settings and status
+set settings [get_ports {rst_n cfg_width* cfg_left_edge cfg_right_edge cfg_unit* cfg_weight_unit*}]
+set_input_delay {*}$core_outside -max $input_max $settings
+set_input_delay {*}$core_outside -min $input_min $settings
+
+set status [get_ports status_*]
+set_output_delay {*}$core_outside -max $output_max $status
+set_output_delay {*}$core_outside -min $output_min $status
+
+# Scan chains
+set_input_delay {*}$core_outside -max $input_max [get_ports scan_in*]
+set_input_delay {*}$core_outside -min $input_min [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $output_max [get_ports scan_out*]
+set_output_delay {*}$core_outside -min $output_min [get_ports scan_out*]

@@ -1,0 +1,89 @@
+Partition budgets
+=================
+
+The compute tile and the stream unit are hardened and timed alone, so each partition's
+constraints state what the top promises at its pins. Every budget counts from the mean arrival
+of ``core_clk`` at the partition's own registers, as ``at_mean_arrival`` gives it once the tree is
+built. Before the tree, the constraints take the registers at their budgeted arrival of 470 ps
+through an ideal network latency, so that synthesis and placement count port budgets and
+registers from the same edge.
+
+A partition output must reach its pin within 180 ps of the mean arrival, which is an output
+delay of 741 - 180 = 561 ps, and an input reaches the pin at most 500 ps after the mean. The top's
+wires and its link station take the rest of the 741 ps period. For hold, the earliest arrival the
+top can give at an input is about 50 ps after the mean at FF. An output must hold until 45 ps after
+the mean: the top's station register is clocked up to 25 ps after the mean and needs up to 20 ps
+of hold at its D pin, and we take the wire to it as zero. Uncertainty (22 ps setup, 10 ps hold)
+and the 5% derates come on top of these figures.
+
+Port budgets
+------------
+
+The budgets below are the functional mode's. In scan shift the functional ports keep them, since
+the scan muxes cut those paths, and the scan ports take the top's scan budgets.
+
+================ =============================================== ===== ============== ===============
+Partition        Port group                                      Dir   Setup budget   Hold budget
+================ =============================================== ===== ============== ===============
+``compute_tile`` ``rst_n``, ``feed_*``                           in    500 ps         50 ps
+``compute_tile`` ``exchange_in_*``                               in    500 ps         50 ps
+``compute_tile`` ``exchange_out_*``                              out   180 ps         45 ps
+``compute_tile`` ``result_*``                                    out   180 ps         45 ps
+``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    500 ps         50 ps
+                 ``_tuser``, ``m_axis_tready``
+``stream_unit``  ``s_axis_tready``, ``m_axis_*``                 out   180 ps         45 ps
+``stream_unit``  ``feed0_*`` to ``feed3_*``                      out   180 ps         45 ps
+``stream_unit``  ``result0_*`` to ``result3_*``                  in    500 ps         50 ps
+``stream_unit``  ``rst_n``, ``cfg_*``                            in    500 ps         50 ps
+``stream_unit``  ``status_*``                                    out   180 ps         45 ps
+both             ``scan_in`` (func)                              in    500 ps         50 ps
+both             ``scan_out`` (func)                             out   180 ps         45 ps
+both             ``scan_in``, ``scan_en``, ``test_mode`` (shift) in    2,000 ps       0 ps
+both             ``scan_out`` (shift)                            out   2,000 ps       0 ps
+================ =============================================== ===== ============== ===============
+
+An input's setup budget is its latest arrival after the mean, and its hold budget its earliest.
+An output's setup budget is the latest time at which it reaches the pin, and its hold budget the
+time until which it must hold. In the SDC these are ``set_input_delay -max 500 -min 50`` and
+``set_output_delay -max 561 -min -45``. The same figures stand as ``[[timing.port]]`` entries in
+each partition's sign-off configuration, so that the sign-off's sdc check holds the SDC to them.
+
+Clock latency
+-------------
+
+Latencies count from the ``core_clk`` port of the top, at each corner.
+
+============================== =================== ==============================================
+Sinks                          Budget              Where it is stated
+============================== =================== ==============================================
+``compute_tile`` clock pin     220 ps              source latency in the tile's SDC
+``stream_unit`` clock pin      290 ps              source latency in the stream unit's SDC
+Registers, every level         470 +/- 25 ps       ideal latency before the tree (250 ps in the
+                                                   tile, 180 ps in the stream unit, 470 ps at the
+                                                   top)
+SRAM clock pins, every level   425 +/- 15 ps       tree targets of the flow
+``cfg_clk`` registers          470 +/- 40 ps       tree targets of the flow
+============================== =================== ==============================================
+
+Top-level budgets left open by the limits
+-----------------------------------------
+
+The limits give the top's port budgets for the modes in which each port works. The top's
+configuration adds the two cases that they leave open, so that no port is left unconstrained.
+
+=================================================== ===== ========= ===============
+Ports                                               Mode  Clock     Budget in, out
+=================================================== ===== ========= ===============
+``scan_in``, ``scan_out``                           func  core_clk  400 ps, 370 ps
+``s_axis_*``, ``m_axis_*``, ``cfg_phase``           shift core_clk  2,000 ps
+``s_axil_*``, ``irq``                               shift cfg_clk   2,000 ps
+=================================================== ===== ========= ===============
+
+Rebudgeting
+-----------
+
+Once flat timing of the placed levels exists, the hop can be split by measured figures. The
+numbers stand in the SDCs of both modes (``input_max``, ``input_min``, ``output_max``,
+``output_min`` and the two ``set_clock_latency`` lines) and in the ``[[timing.port]]`` entries
+of ``signoff/compute_tile.toml`` and ``signoff/stream_unit.toml``. The two must be changed
+together, and a tighter top budget must be matched by a looser partition budget on the same hop.
