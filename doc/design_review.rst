@@ -1,0 +1,59 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each fault below was shown with its failing case and the plan
+was changed. A second review of the plan found the four cases at the end. The last column names
+the testbench run (``+test=NAME``) or the layout run that covers the fix; where that run has not
+been made yet, the column says so.
+
+========================================= ============================================= ======== =============================================== =======================================
+Fault                                     Failing case                                  Severity Fix                                             Covered by
+========================================= ============================================= ======== =============================================== =======================================
+First shuffle put bytes in the wrong      Only tile 1's first-stage output 0 is         high     Byte ``t`` of the slice from tile ``g`` lands   run ``shuffle``: one non-zero channel
+order                                     non-zero; it must land at byte 1 of tile 0's           at byte ``4t + g``.                             per group, checked against the model
+                                          line-buffer word, and landed at byte 4.
+Last row of a strip never released        One 56-wide strip with no input after its     high     A padding row of ``W + 2`` slots ends every     run ``idle_end``
+                                          last pixel: 56 outputs never leave.                    strip; the next strip may fill it only at the
+                                                                                                 same width and unit.
+Narrower next strip overran the           Strips of 254 then 92 columns: 162 windows    high     Every stage takes width, unit and edges from    run ``widths``
+depthwise unit and line buffers           late and five live rows in four buffers.               the tag; another width or unit waits for the
+                                                                                                 padding row to drain.
+Depthwise weight word did not close       Tile 0, word 2 held requantization of tile    high     The word holds taps and fields by depthwise     run ``shuffle``: distinct
+                                          1's first-stage outputs, which tile 0 never            position, and first- and second-stage fields    requantization per channel and stage
+                                          computes.                                              by the tile's own output. Shifts are 5 bits.
+One read a cycle of the depthwise memory  ``s_axis_tvalid`` low for one cycle moved one medium   Pixels are admitted only at the start of a      run ``stalls``
+broke after an uneven input gap           consumer's word by a cycle against another's.          free-running slot.
+No rule for weight loads and settings at  A weight load right after a strip wrote       high     Weight beats wait until the strip's last        run ``load_order``
+strip boundaries                          memories still read for about 2,000 cycles.            output has left; settings travel in the tag.
+Ports kept handshaking after a reset      ``core_rst_n`` falls mid-burst: the ready     high     Every ready and valid is gated by a port gate   run ``core_reset``
+                                          register accepted beats for D + 1 more edges           register of its domain.
+                                          into stations already in reset.
+Stopping the divider in a core reset      Core reset in a cycle with ``cfg_phase`` = 1: high     The toggle register runs through every reset.   run ``both_resets``
+split ``cfg_clk`` from ``cfg_phase``      the announced edge never came.
+``cfg_clk`` budget left out the divider   A divider flop plus two buffers put           medium   The divider is a clock gate at leaf depth.      flat insertion and skew report (not run
+                                          ``cfg_clk`` sinks 140 ps after core sinks.                                                             yet)
+A tile's SRAMs did not fit along its      Pin edges of 476 um against 328 um of outer   medium   Weight macros stacked on the west edge, line    placed tile and the floorplan check
+outer edges                               edge.                                                  buffers side by side on the south edge.
+SRAM clock lead left no hold margin at    A bypass macro input at FF missed hold by     medium   45 ps lead at SS, 27 ps at FF, HB delay cells   hold-buffer share at each level (not
+FF                                        26 ps; buffer repair cost 10 to 13% of cells.          for the rest.                                   run yet)
+Cell area per cell too small              0.103 um2 a cell is below any usable gate     low      Outline sized at 0.13 um2 a cell, re-derived    first synthesis and floorplan
+                                          once flops count.                                      at the first synthesis.
+Stream unit's link pins crossed its east  276 link signals against about 154 free M6    medium   Both stacks face east with a logic column       placed stream unit and its congestion
+stack only on M6                          tracks.                                                after each.                                     map
+OCV on the spokes and hold on every hub   Tile register to hub station at FF: 46 ps of  medium   Skew budgeted with OCV; every partition port    flat hold at FF (not run yet)
+hop                                       path against 58 ps needed.                             has a hold budget.
+One source point a bump read 2.5% of drop IR at the top with 50 um bumps as single      low      Each bump is a pad-sized area of points.        IR drop at each level (not run yet)
+                                          points.
+Overlapped strips applied the new strip's Strip A (left edge) then B (right edge) of    high     The tag is stored with each line-buffer row,    run ``edge_flags``
+edge flags to the old strip's last row    one width: A's last row used B's flags.                and later stages use the centre row's tag.
+Strip tag had no path to the tiles        A write of W = 50 lands while ``feed_start``  high     Settings are captured once in the stream unit   run ``edge_flags``: settings write as
+                                          of a W = 100 strip is in the link stations.            and travel in every slot's tag; the tiles have  first pixel is admitted
+                                                                                                 no configuration port.
+Asynchronous reset reached synchronous    ``core_rst_n`` falls inside the router's      high     Port gates are registers that close at the      run ``core_reset``; the gates'
+handshake outputs                         setup window on ``s_axis_tready``.                     first edge after assertion; the internal reset  structure is in the netlist
+                                                                                                 follows one cycle later.
+Both resets stopped ``cfg_clk``, so the   Power-up with both resets low and ``irq``     high     The toggle register runs through the common     run ``both_resets``
+register file and ``irq`` were not reset  flop at 1.                                             reset and is cleared once when it ends.
+========================================= ============================================= ======== =============================================== =======================================

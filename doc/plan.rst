@@ -1,0 +1,251 @@
+Shuffle engine specification
+============================
+
+The shuffle engine runs one ShuffleNet basic unit, layer-fused, on a 128-channel INT8 feature map
+for the NPU of a smart-camera SoC. It is built in ASAP7 for 1.35 GHz (741 ps at the SS corner,
+0.63 V, 100 C). Channels 0 to 63 bypass the branch and wait in a delay buffer. Channels 64 to 127
+pass through a grouped 1x1 convolution (four groups of 16), a channel shuffle, a 3x3 depthwise
+convolution and a second grouped 1x1 convolution, each stage with per-channel requantization and
+ReLU. The branch result is concatenated with the bypass half and shuffled again. Both shuffles are
+wiring: a result is written to the bank that the shuffle gives it, so neither has a mux stage.
+
+The engine works on vertical strips up to 254 pixels wide and recomputes a one-column halo at each
+strip edge. Ports, registers, data formats and the arithmetic are given in the interface
+specification; this document covers how the block is built and why.
+
+Levels
+------
+
+=================== ============================ ================= =============================================
+Level               Instances                    Planned size      Holds
+=================== ============================ ================= =============================================
+``compute_tile``    ``u_tile0`` to ``u_tile3``   65,000 cells each both pointwise arrays, the depthwise unit,
+                                                                   3 weight and 4 line-buffer SRAMs
+``stream_unit``     ``u_stream``                 25,000 cells      AXI4-Stream input and output, channel split,
+                                                                   bypass delay (8 SRAMs), concatenation,
+                                                                   output shuffle
+``shuffle_engine``  top                          20,000 cells      exchange hub, stations on all tile links,
+                                                                   clock divider, register file, reset
+                                                                   synchronizers and port gates
+=================== ============================ ================= =============================================
+
+The tile and the stream unit are hardened once and placed as blocks. The four tiles are one
+layout in four orientations.
+
+The sizing parameter is ``LANES``, the pointwise MAC lanes per tile, 16 or 32 (``engine_pkg``). It
+is set once, after the first synthesis, to the value whose placed count comes nearest 305,000
+cells in all. The first synthesis and the choice are recorded in ``runs/``.
+
+Data path and rate
+------------------
+
+A pixel is four 256-bit beats. At ``LANES = 32`` each pointwise array computes two output channels
+of 16 inputs a cycle, so one pixel of 16 outputs takes 8 cycles. The depthwise unit computes two
+positions of 9 taps a cycle (18 multipliers), also 8 cycles a pixel. Every stage therefore takes
+one pixel per slot of ``256 / LANES`` cycles, and the input and output streams are busy half the
+time. At ``LANES = 16`` a stage computes one channel a cycle and a slot is 16 cycles.
+
+#. The stream unit takes a pixel into the branch at the start of a slot. It writes the pixel's
+   bypass half into the delay buffer, if the pixel will produce an output, and sends each tile its
+   16 branch bytes over that tile's feed link, after the strip tag (five 32-bit words).
+#. Each tile computes its group of the first pointwise stage and holds the 16 results in its
+   pointwise output register.
+#. The exchange sends slice ``k`` of tile ``g``'s result (its outputs ``4k`` to ``4k + 3``) to tile
+   ``k``, where byte ``t`` lands at byte ``4t + g`` of the line-buffer word. This is the channel
+   shuffle, done by wiring in the hub.
+#. Each tile keeps four rotating line buffers of one row (256 pixels of 16 channels). The window
+   for centre ``(r - 1, c - 1)`` is formed when the pixel of row ``r``, column ``c`` is written:
+   rows ``r - 2`` and ``r - 1`` are read at column ``c``, and row ``r`` comes from the line-buffer
+   write register. The buffer being written is never read in the same slot, and the fourth buffer
+   lets the last reads of an old row and the first write of a new one fall in any order.
+#. The depthwise results go through the second pointwise stage, and the tile returns its 16
+   outputs over its result link.
+#. The stream unit reads the matching bypass pixel and sends out beat ``k`` as bypass channels
+   ``16k`` to ``16k + 15`` interleaved with tile ``k``'s 16 results. This is the output shuffle.
+
+The branch is a fixed-latency pipeline driven by valid bits, with no stall signal, since no ready
+could cross the die in one cycle. The stream unit controls the rate at admission. A free-running
+slot counter divides time into slots, and a pixel is admitted only at the start of a slot, so
+every stage keeps one fixed schedule within the slot whatever the input does. A pixel is admitted
+only when the output buffer has a credit for the output that it releases, so ``m_axis_tready``
+stops admission and never the branch. ``s_axis_tready`` is a register fed by a skid buffer,
+because the 400 ps input and 370 ps output budgets leave no room for a path from one to the other.
+
+Inside a tile, the three weight memories are read at address ``unit * 8 + j`` in the same cycle,
+and every stage processes its channel pair ``j`` at the same phase of the slot, taking from that
+one read the fields it needs. This is why a strip of another unit waits until the branch is empty.
+
+Strips, tags and padding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strip is ``W + 2`` columns, with the two halo columns, and yields ``W`` outputs a row. The
+depthwise padding is applied at the depthwise input: halo columns at an image edge and the rows
+above and below a strip read as zero there, whatever the first stage computed. The stream unit
+captures the strip's settings once, when it admits the first pixel, and sends a tag with every
+slot: width, unit, edge flags, first row, padding and column. The tiles have no configuration
+port at all, so a register write can never split the settings between the stream unit and the
+tiles. Each tile stores the tag of every line-buffer row with the row, and the depthwise stage and
+everything after it use the tag of the centre row, never that of the arriving pixel. This matters
+where the first row of one strip follows the last row of another directly.
+
+The last row of a strip is released by one padding row of ``W + 2`` slots. Since the centre
+``(r, c)`` is formed when column ``c + 1`` of row ``r + 1`` arrives, the last centre ``(H - 1, W)``
+is formed at column ``W + 1`` of the padding row, and no further slot is needed. The first row of
+the next strip takes the padding row's place when it is ready at that slot and has the same width
+and unit. A strip of another width or unit, and a weight load, wait until the padding row has
+left the branch. The throughput is one slot per column, 8 cycles per output pixel with halo
+columns and weight loads aside, on back-to-back strips of one width and unit.
+
+Memories
+--------
+
+=================== ======== ================== ======================================= ==============================
+Macro               Count    Where              Use                                     Accesses
+=================== ======== ================== ======================================= ==============================
+``fakeram_256x128`` 4/tile   ``compute_tile``   line buffers, one row of 16 channels    1 write and 2 reads a slot,
+                                                                                        each buffer at most twice
+``fakeram7_64x256`` 3/tile   ``compute_tile``   weights of 8 units: first pointwise,    one read a cycle each while
+                                                depthwise with requantization, second   a strip runs
+                                                pointwise
+``fakeram_256x128`` 8        ``stream_unit``    bypass delay, 512 pixels of 64          1 write and 1 read a pixel
+                                                channels as 4 banks of 2 macros
+=================== ======== ================== ======================================= ==============================
+
+The total is 36. Every macro sits behind a wrapper (``sram_256x128``, ``sram_64x256``). The delay
+buffer is a FIFO of the pixels that produce an output. It holds at most one row of ``W + 2``
+pixels plus the outputs in flight, well inside 512. Each unit takes 8 words of each weight memory
+in each tile. The macros' views are typical-only, so figures that rest on them are estimates and
+carry a 10% derate.
+
+Clocks, resets and modes
+------------------------
+
+=========== =========================== ========== ===============================
+Clock       Source                      Period     Uncertainty (setup, hold)
+=========== =========================== ========== ===============================
+core_clk    pin at the southwest corner 741 ps     22 ps, 10 ps
+cfg_clk     core_clk / 2, in the top    1,482 ps   22 ps, 10 ps
+=========== =========================== ========== ===============================
+
+The divider (``clock_divider``) is an integrated clock gate on ``core_clk`` that passes every
+second rising edge. Its enable is a toggle register. The gate stands at the depth of the other
+leaf gates, so ``cfg_clk`` reaches its registers inside the core window, and the crossings between
+the two clocks need neither hold padding nor a multicycle path. ``cfg_clk`` is high for 370 ps of
+its 1,482 ps, and only its rising edge is used. The two clocks have a fixed phase and are timed as
+one family, with single-cycle paths between them. Event pulses from the core domain are held in a
+core register until the next ``cfg_clk`` edge, so none is lost or counted twice. ``cfg_phase``
+tells the SoC which core edges are ``cfg_clk`` edges.
+
+The modes are ``func`` and ``shift`` (scan shift: ``core_clk`` at 10 ns, ``test_mode = 1``,
+``scan_en = 1``). In ``shift`` the gate's test enable passes every edge, so every chain shifts on
+``core_clk`` with no clock mux.
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain.
+A port gate register copies the synchronizer output, so every ready and valid of an interface
+closes at the first clock edge after the reset is asserted, never part-way through a cycle. The
+internal reset of that domain follows one cycle later. The core reset reaches the stream unit,
+the tiles and the top's stations through reset stations of equal depth, so every tile leaves reset
+in the same cycle. The divider's toggle register has no reset and runs through every reset, so
+``cfg_clk`` keeps running and the register file is cleared even while both resets are asserted.
+When the common reset ends it clears the toggle for one core cycle, which fixes the phase of
+``cfg_clk`` after every common reset, and the configuration domain stays in reset until then.
+ASAP7 scan flops have no asynchronous reset, so every register but the synchronizers takes a
+synchronous reset or none. The minimum reset length is 16 core cycles: two for the synchronizer,
+one for the port gate, one for the internal reset, the reset stations, and at least two
+``cfg_clk`` edges with the register file held in reset.
+
+Floorplan
+---------
+
+The floorplan is derived in the floorplan document from the first synthesis. The plan below is its
+starting point, sized at 0.13 um2 a cell.
+
+.. code-block:: text
+
+    +--------+----+---------------+--------+---------------+
+    |        |    |  u_tile2 (MX) |        | u_tile3 (R180)|
+    |u_stream| 12 |               |  hub   |               |
+    |  (R0)  |    +------ 12 -----+ spine  +------ 12 -----+
+    |        |    |  u_tile0 (R0) |  24 um | u_tile1 (MY)  |
+    |        |    |               |  regs  |               |
+    +--------+----+---------------+--------+---------------+
+    clk  stream pins                control, irq, test pins
+
+The four tiles form a 2 x 2 group around a 24 um spine, which is the top's own region: the
+exchange hub and link stations at its centre, and the register file, divider and synchronizers
+at its south end. Plain channels are 12 um. The stream unit is a column on the west edge, so its
+stream pins sit on the south edge below it, near the clock pin. The tile is placed in four
+orientations so that its inner edges face the spine and the row channel in every copy. Its
+exchange pins are at the inner corner, its feed and result pins along its inner edges.
+
+Every SRAM has its pins on one long edge in M4, and that edge must face logic with room for hold
+buffers. In a tile the three weight macros are stacked on the outer west edge with their pins
+facing east, and the four line buffers stand side by side along the outer south edge, each with
+a 10 um gutter on its pin side. The stream unit's eight SRAMs stand in two stacks of four, both
+facing east, each stack followed by a logic column, and the east column reaches the east edge
+where the link pins face the row channel.
+
+Partitions route signals and supplies on M1 to M6, with supply pins as M6 straps. The top routes
+signals on M1 to M7, M7 running over the partitions, and carries power on M7 straps, M8 and M9.
+
+Clock distribution and budgets
+------------------------------
+
+The top's trunk runs from the pin at the southwest corner to one tap at the hub. From that tap,
+spokes of matched delay go to each tile's clock pin, to the stream unit's clock pin and to the
+top's own station clusters. Only the trunk, about 200 ps, is common to two partitions, so about
+280 ps of every sink path is uncommon, and 5% OCV on it costs about 28 ps on every path between
+partitions.
+
+=============================== ======================== ======================
+Sinks                           Arrival at partition pin Arrival at the sinks
+=============================== ======================== ======================
+tile registers                  220 ps                   470 +/- 25 ps
+stream unit registers           290 ps                   470 +/- 25 ps
+top stations and port registers                          470 +/- 25 ps
+SRAM clock pins, every level                             425 +/- 15 ps
+``cfg_clk`` registers                                    470 +/- 40 ps
+=============================== ======================== ======================
+
+This spreads 85 ps against the 120 ps skew limit, about 110 ps with OCV on the uncommon segments,
+and reaches at most 510 ps against the 650 ps and 765 ps insertion limits. The SRAM clock pins
+lead their level's registers by about 45 ps at SS (27 ps at FF). That covers part of the 50 ps
+hold that the SRAM views ask at their inputs and costs nothing at their outputs (240 ps clock to
+output with the derate). The rest of the SRAM input hold is repaired with the kit's HB delay
+cells.
+
+Each partition's SDC states its pin arrival as source latency, and its port delays come from a
+hop budget: a partition output reaches its pin within 180 ps of the mean clock arrival, an input
+arrives at the pin at most 500 ps after it, and the top's wire and station take the rest of the
+741 ps. Each port also has a hold budget, the earliest arrival the top can give (about 50 ps after
+the mean at FF), so that hold on a hub hop is repaired inside the partition. The budgets are
+tabled in the partition budgets document, and flat timing replaces them with measured figures.
+
+Exchange latency, in ``core_clk`` edges from the pointwise output register of tile ``g``: the
+tile's exchange output register (1), the hub station (2), tile ``k``'s exchange input register
+(3), the line-buffer write register (4) and the SRAM write (5). The limit is 6, and one spare
+station is kept for the diagonal paths. Every one of the 16 links, a tile's own slice included,
+takes the same path through the hub, so the four tiles stay in lockstep.
+
+Power and IR
+------------
+
+The static drop limit of 3% per rail is shared: 2.0% at the top, from the bumps to the partition
+pins, and 1.0% inside each partition. The SRAMs count 4 mW per ``fakeram_256x128`` and 3 mW per
+``fakeram7_64x256`` at 1.35 GHz, so a tile's macros draw 25 mW and the stream unit's 32 mW. The
+top models flip-chip bumps on M9 at a 50 um pitch as its power sources, each as a pad-sized area
+of source points. Figures that rest on these SRAM numbers are estimates.
+
+Hazards
+-------
+
+* The tiles must stay in lockstep: equal link depth, one reset release cycle, and a slot phase
+  that every slot tag resets.
+* A line buffer is never read and written in the same slot: the newest row comes from the
+  write register.
+* A configuration write, a weight load, a change of width or unit, or a reset during a strip has
+  the outcome that the interface specification states, and the testbench checks each.
+* ``m_axis_tready`` low for long periods stops admission, and no result may be lost or duplicated.
+* Hold at SRAM inputs and on the hub hops, where tile and station trees meet, must fit in 7% of
+  cell area for hold buffers at each level.
+* SLVT at most 25% of cells at each level.
