@@ -7,7 +7,17 @@ EQCHECK ?= eqcheck
 
 TOOL_THREADS ?= 4
 
-GATESYN_VERSION := $(shell $(GATESYN) --version 2>&1)
+SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>&1)
+
+# Commands that a build needs on PATH
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(EQCHECK)
+
+check-tools:
+	@for command in $(TOOL_COMMANDS) openroad verilator signoff; do \
+		command -v $$command > /dev/null || { echo "no $$command on PATH" >&2; exit 1; }; \
+	done
+
+.PHONY: check-tools
 
 # Synthesis of one level
 # $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,BLACKBOXES,LIBERTY)
