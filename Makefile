@@ -52,7 +52,7 @@ $(foreach level,$(LEVELS),$(eval LAST_NETLIST_$(level) ?= $(NETLIST_$(level))))
 define synthesis_rules
 $(SYNTH_DIR)/$(1)/inputs.sha256: FORCE
 	@mkdir -p $$(@D)
-	@scripts/stamp $$@ '$(GATESYN_VERSION) $(SYNTH_LIBERTY) $(BLACKBOXES_$(1))' \
+	@scripts/stamp $$@ '$(SYNTHESIS_VERSION) $(SYNTH_LIBERTY) $(BLACKBOXES_$(1))' \
 		$(RTL_$(1)) $(SDC_$(1)_func) /opt/signoff/sdc.tcl tools/synth.tcl tools/synth_summary.py
 
 $(NETLIST_$(1)): $(SYNTH_DIR)/$(1)/inputs.sha256
