@@ -117,6 +117,31 @@ get no taps from the stock tap step, so the floorplan adds one to every row piec
 without a tap. In the present layout the row-end taps already cover every piece, and none is
 added.
 
+Port registers
+--------------
+
+A port register takes an input port on its D pin, or drives an output port from its QN, with
+only buffers and inverters between. The placement stage finds these registers by that query,
+groups them by the side of the die that their pins are on, and keeps each group in a strip along
+the core edge while global placement runs. A strip spans the pins of its side and is as deep, in
+whole rows, as its registers need to fill 40% of it. Other cells may be placed there as well.
+
+================== ====== ========== ============= ==================================
+Level              Side   Registers  Strip (um)    Farthest from its pin (um)
+================== ====== ========== ============= ==================================
+``compute_tile``   east   258        7.6 x 31.3    12.6 (``exchange_in_data``)
+``compute_tile``   north  70         6.6 x 6.5     9.3 (``feed_start``)
+``stream_unit``    east   291        5.1 x 52.9    31.7 (``cfg_width``)
+``stream_unit``    south  518        62.0 x 7.8    21.3 (``m_axis_tdata``)
+``shuffle_engine`` south  37         7.0 x 3.5     22.2 (``scan_out``)
+================== ====== ========== ============= ==================================
+
+The strips only steer global placement, and are taken off before the repairs. The repairs put the
+buffers that they cut into a register's nets into the register's group, and legalization then
+pulled such buffers into the strip from up to 243 um away. The stream unit's settings registers
+(``cfg_*``) are the farthest, about 30 um from their pins, which lie 10 um below the link pins in
+the same strip.
+
 Power grid
 ----------
 
@@ -152,23 +177,26 @@ synchronizer's first stage.
 
 After the first global placement the flops are ordered by location, in a serpentine over 5.4 um
 bands from the north, and dealt to the chains in turn, so that each chain covers the whole block.
-Each chain then starts at the flop nearest its scan input port. Its last flop is a neighbour of
-the first, so the one long hop lies between two flops, not on a port path.
+Each chain then starts at the flop nearest its scan input port and ends at the flop nearest its
+scan output port, which is taken out of its place in the order. The long hops of the chain thus
+lie between two flops, and the functional path to ``scan_out`` starts within a few microns of the
+pin. In the placed partitions the last flops are 2 to 5 um from their pins.
 
 At the top the partitions' chains reach the ports through the netlist. The top's own flops are
 stitched onto ``scan_in[11:10]``. Each top chain takes the ``core_clk`` flops first and the
 ``cfg_clk`` flops (behind the divider's clock gate) last, with one ``DLLx1`` lockup latch where it
-changes branch. ``scan_en`` gets a buffer tree from the electrical repair at each level.
+changes branch, and ends at the ``cfg_clk`` flop nearest its scan output port. ``scan_en`` gets a
+buffer tree from the electrical repair at each level.
 
 ========== ============================ ======================= =================
 Top port   Chain                        Scan flops (placed)     Lockup latches
 ========== ============================ ======================= =================
-0, 1       u_tile0 chains 0, 1          3,280, 3,279            none
-2, 3       u_tile1 chains 0, 1          3,280, 3,279            none
-4, 5       u_tile2 chains 0, 1          3,280, 3,279            none
-6, 7       u_tile3 chains 0, 1          3,280, 3,279            none
-8, 9       u_stream chains 0, 1         4,966, 4,966            none
-10, 11     top chains 0, 1              446, 445                one each
+0, 1       u_tile0 chains 0, 1          3,610, 3,609            none
+2, 3       u_tile1 chains 0, 1          3,610, 3,609            none
+4, 5       u_tile2 chains 0, 1          3,610, 3,609            none
+6, 7       u_tile3 chains 0, 1          3,610, 3,609            none
+8, 9       u_stream chains 0, 1         5,262, 5,262            none
+10, 11     top chains 0, 1              449, 447                one each
 ========== ============================ ======================= =================
 
 Flow
@@ -178,11 +206,24 @@ Each level has four scripts of its own (``floorplan.tcl``, ``pdn.tcl``, ``place.
 scan swap and stitch they source) and ``settings.tcl``. The common pieces are in
 ``flow/common``. The stages save a database and a DEF under ``build/<level>/`` as
 ``1_floorplan``, ``2_pdn`` and ``3_place``, and a later stage restarts from the one that
-changed. Placement is timing-driven global placement at the slow corner with the functional
-constraints, then the scan stitch, the electrical repair and detailed placement. The placed
-partitions give the top a LEF abstract and a slow-corner Liberty view. ``make place-<level>``
-runs a level, ``make layout`` all three, and ``make check-floorplan`` runs
-``scripts/check_floorplan.tcl`` on each placed DEF.
+changed. A stage is rebuilt when the content of its scripts, settings or constraints changes
+(each keeps a stamp of them beside its database), or when the stage before it was rebuilt.
+
+Placement runs at the slow corner with the functional constraints: the port register strips,
+timing-driven global placement, the scan stitch, the electrical repair, a setup repair, and
+detailed placement. The setup repair writes its figures before and after to
+``3_place.repair.rpt``, and the stage writes its figures to ``3_place.rpt``, the worst paths to
+``3_place.paths.rpt`` and an 800 pixel wide picture of the placement and of the estimated
+congestion. Hold is left to the clock tree stage.
+
+The placed partitions give the top a LEF abstract and a Liberty view at each of the slow, typical
+and fast corners. Each view is written in a session that has only its own corner's cells loaded,
+from the functional constraints without their ``set_driving_cell`` lines. The views count the
+partition's own ideal network latency (250 ps in the tile, 180 ps in the stream unit) once, as the
+clock tree path of the clock pin and inside every arc. The source latency of the constraints is
+not counted, since the top's clock reaches the pin with it. The top reads the slow views.
+``make place-<level>`` runs a level, ``make views`` writes the views, ``make layout`` does all of
+it, and ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on each placed DEF.
 
 The check fails, one line per fault, unless the utilization is within the level's band, every
 macro has its pin keep-out and a free gutter in front of its pins with cells placed there (for the

@@ -7,9 +7,11 @@ endif
 
 LAYOUT_LEVELS = compute_tile stream_unit shuffle_engine
 PARTITIONS = compute_tile stream_unit
+VIEW_CORNERS = slow typical fast
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 setup_scripts = flow/common/setup.tcl flow/common/procs.tcl flow/$(1)/settings.tcl
 
+# The top is placed against the partitions' abstracts and slow views
 partition_lefs = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef)
 partition_libs = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition)_slow.lib)
 partition_views_shuffle_engine = $(partition_lefs) $(partition_libs)
@@ -23,19 +25,38 @@ layout_env = LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/build/$(1) \
 draw = $(call layout_env,$(1)) DEF=build/$(1)/$(2).def PICTURE=build/$(1)/$(2) $(3) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/draw.tcl
 
+# Stages rebuild when the content of their scripts and constraints changes, since the checkout's
+# file dates are new in every session. Build products are still compared by date.
+# $(call stage_stamp,LEVEL,STAGE,INPUTS)
+define stage_stamp
+build/$(1)/$(2).sha256: FORCE
+	@mkdir -p build/$(1)
+	@scripts/stamp $$@ '$(PLATFORM_DIR)' $(3)
+endef
+
+floorplan_inputs = $(call setup_scripts,$(1)) flow/$(1)/floorplan.tcl flow/$(1)/scan_swap.tcl \
+	flow/common/scan.tcl flow/common/draw.tcl
+pdn_inputs = $(call setup_scripts,$(1)) flow/$(1)/pdn.tcl flow/common/draw.tcl
+place_inputs = $(call setup_scripts,$(1)) flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl \
+	flow/common/scan.tcl flow/common/ports.tcl flow/common/timing.tcl flow/common/report.tcl \
+	flow/common/draw.tcl constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+abstract_inputs = $(call setup_scripts,$(1)) flow/common/abstract.tcl
+view_inputs = $(call setup_scripts,$(1)) flow/common/timing_view.tcl constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+
 define layout_level
-build/$(1)/1_floorplan.odb: build/synth/$(1)/$(1).v $(call setup_scripts,$(1)) flow/$(1)/floorplan.tcl \
-		flow/$(1)/scan_swap.tcl flow/common/scan.tcl $(partition_views_$(1))
-	mkdir -p build/$(1)
+$(call stage_stamp,$(1),1_floorplan,$(call floorplan_inputs,$(1)))
+$(call stage_stamp,$(1),2_pdn,$(call pdn_inputs,$(1)))
+$(call stage_stamp,$(1),3_place,$(call place_inputs,$(1)))
+
+build/$(1)/1_floorplan.odb: build/$(1)/1_floorplan.sha256 build/synth/$(1)/$(1).v $(partition_views_$(1))
 	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/floorplan.tcl,build/$(1)/1_floorplan.log)
 	$(call draw,$(1),1_floorplan)
 
-build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb flow/$(1)/pdn.tcl
+build/$(1)/2_pdn.odb: build/$(1)/2_pdn.sha256 build/$(1)/1_floorplan.odb
 	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/pdn.tcl,build/$(1)/2_pdn.log)
 	$(call draw,$(1),2_pdn,POWER=1)
 
-build/$(1)/3_place.odb: build/$(1)/2_pdn.odb flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl \
-		flow/common/timing.tcl flow/common/report.tcl constraints/$(1)_func.sdc
+build/$(1)/3_place.odb: build/$(1)/3_place.sha256 build/$(1)/2_pdn.odb
 	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/place.tcl,build/$(1)/3_place.log)
 	$(call draw,$(1),3_place,CONGESTION=1 $(if $(filter shuffle_engine,$(1)),DETAIL=1))
 
@@ -51,13 +72,30 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # Partition views for the top
-define partition_views
-build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib &: build/$(1)/3_place.odb flow/common/abstract.tcl
+# Each corner's timing view is written in a session that has only that corner's cells loaded.
+define partition_abstract
+$(call stage_stamp,$(1),abstract,$(call abstract_inputs,$(1)))
+
+build/$(1)/$(1).lef: build/$(1)/abstract.sha256 build/$(1)/3_place.odb
 	$(call layout_env,$(1)) $(call run_layout,flow/common/abstract.tcl,build/$(1)/abstract.log)
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
-layout: $(foreach level,$(LAYOUT_LEVELS),place-$(level))
+define partition_timing_view
+$(call stage_stamp,$(1),view_$(2),$(call view_inputs,$(1)))
+
+build/$(1)/$(1)_$(2).lib: build/$(1)/view_$(2).sha256 build/$(1)/3_place.odb
+	$(call layout_env,$(1)) CORNER=$(2) $(call run_layout,flow/common/timing_view.tcl,build/$(1)/view_$(2).log)
+
+views-$(1): build/$(1)/$(1)_$(2).lib
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract,$(partition))))
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call partition_timing_view,$(partition),$(corner)))))
+
+views: $(foreach partition,$(PARTITIONS),views-$(partition) build/$(partition)/$(partition).lef)
+
+layout: $(foreach level,$(LAYOUT_LEVELS),place-$(level)) views
 
 check-floorplan: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level))
 
@@ -73,4 +111,4 @@ test-check-floorplan: build/compute_tile/3_place.odb
 	grep -v '^\[' build/tests/check_floorplan/pin_wrong_side.out | grep '^FAIL' \
 		| diff tests/cases/check_floorplan/pin_wrong_side.expected -
 
-.PHONY: layout check-floorplan test-check-floorplan
+.PHONY: views $(addprefix views-,$(PARTITIONS)) layout check-floorplan test-check-floorplan

@@ -18,11 +18,11 @@ set options {}
 if {![info exists ::env(POWER)]} {
   set options {-display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}}
 }
-save_image -width 1600 {*}$options $picture.png
+save_image -width 800 {*}$options $picture.png
 
 # Congestion estimated from the placed cells' nets
 if {[info exists ::env(CONGESTION)]} {
-  save_image -width 1600 {*}$options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+  save_image -width 800 {*}$options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
     ${picture}_congestion.png
 }
 

@@ -102,25 +102,6 @@ proc clock_branch {inst} {
   return [$net getName]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_iterms {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
-
 # Serpentine order over horizontal bands, from the north down
 proc order_by_location {insts band_height} {
   set band [dbu $band_height]
@@ -236,11 +217,8 @@ proc deal_chains {flops count} {
   return $chains
 }
 
-# Start a chain at the flop nearest to its scan input port. The chain is a
-# serpentine, so its last flop is then a neighbour of the first, and the one
-# long hop falls between two flops, which have a whole cycle for it, rather
-# than on a port path with its budget.
-proc start_near_port {flops port_name} {
+# Index of the flop nearest to a port, by Manhattan distance
+proc nearest_to_port {flops port_name} {
   set pin_box [[[block] findBTerm $port_name] getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -256,5 +234,24 @@ proc start_near_port {flops port_name} {
     }
     incr index
   }
+  return $nearest
+}
+
+# Start a chain at the flop nearest to its scan input port. The order is a
+# serpentine, so the one long hop of the turn falls between two flops, which
+# have a whole cycle for it.
+proc start_near_port {flops port_name} {
+  set nearest [nearest_to_port $flops $port_name]
   return [concat [lrange $flops $nearest end] [lrange $flops 0 [expr {$nearest - 1}]]]
+}
+
+# End a chain at the flop nearest to its scan output port, which is taken out
+# of its place in the order. The first flop stays where it is.
+proc end_near_port {flops port_name} {
+  if {[llength $flops] < 3} {
+    return $flops
+  }
+  set nearest [expr {[nearest_to_port [lrange $flops 1 end] $port_name] + 1}]
+  set last [lindex $flops $nearest]
+  return [concat [lreplace $flops $nearest $nearest] [list $last]]
 }

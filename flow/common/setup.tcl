@@ -20,13 +20,16 @@ foreach partition_lef [split [string trim $::env(PARTITION_LEFS)]] {
   read_lef $partition_lef
 }
 
-# Slow corner views
+# Cell views of one corner
+# The fakerams have a single view, which serves every corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set process [dict get {slow SS typical TT fast FF} $corner]
 source $platform_dir/liberty_suppressions.tcl
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib.gz
   }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
 foreach macro {fakeram_256x128 fakeram7_64x256} {
   read_liberty $platform_dir/lib/NLDM/$macro.lib

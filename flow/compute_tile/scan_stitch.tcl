@@ -5,6 +5,7 @@ set flops [order_by_location [scan_flops] 5.4]
 set chain 0
 foreach chain_flops [deal_chains $flops $scan_chains] {
   set scan_in "scan_in\[$chain\]"
-  stitch_chain $scan_in "scan_out\[$chain\]" [start_near_port $chain_flops $scan_in]
+  set scan_out "scan_out\[$chain\]"
+  stitch_chain $scan_in $scan_out [end_near_port [start_near_port $chain_flops $scan_in] $scan_out]
   incr chain
 }

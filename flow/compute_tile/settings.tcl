@@ -42,6 +42,7 @@ set strap_pitch 5.4
 set supply_pin_layer M6
 
 # Placement
+set port_register_fill 0.4
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.70

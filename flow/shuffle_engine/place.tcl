@@ -1,13 +1,18 @@
 # Shuffle engine top placement
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/ports.tcl
 read_db $build_dir/2_pdn.odb
 source $flow_dir/common/timing.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Port registers
+keep_port_registers $port_register_fill
+
 # First placement
 global_placement -timing_driven -density $place_density
+release_port_registers
 
 # Scan chains
 source $flow_dir/shuffle_engine/scan_stitch.tcl
@@ -20,6 +25,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair
+set before_repair [timing_figures]
+repair_timing -setup
+report_repair 3_place $before_repair
 
 # Legal placement
 detailed_placement

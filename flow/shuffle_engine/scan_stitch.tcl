@@ -8,8 +8,8 @@ source $flow_dir/common/scan.tcl
 # Clock branches
 # Registers on cfg_clk hang behind the divider's clock gate. Each chain takes
 # the core_clk registers first and the cfg_clk ones last, so it changes
-# branch once, through one lockup latch, and ends at the register file near
-# the south edge.
+# branch once, through one lockup latch, and ends at the cfg_clk flop nearest
+# to its scan output port.
 set branches [dict create]
 foreach flop [scan_flops] {
   dict lappend branches [clock_branch $flop] $flop
@@ -22,17 +22,21 @@ dict for {branch flops} $branches {
 set branch_order [lmap size [lsort -integer -decreasing -index 0 $sizes] {lindex $size 1}]
 
 set chains [lrepeat [llength $top_chain_ports] {}]
-set first_branch 1
 foreach branch $branch_order {
   set dealt [deal_chains [order_by_location [dict get $branches $branch] 5.4] [llength $top_chain_ports]]
+  set first_branch [expr {$branch eq [lindex $branch_order 0]}]
+  set last_branch [expr {$branch eq [lindex $branch_order end]}]
   for {set i 0} {$i < [llength $top_chain_ports]} {incr i} {
+    set port [lindex $top_chain_ports $i]
     set part [lindex $dealt $i]
     if {$first_branch} {
-      set part [start_near_port $part "scan_in\[[lindex $top_chain_ports $i]\]"]
+      set part [start_near_port $part "scan_in\[$port\]"]
+    }
+    if {$last_branch} {
+      set part [end_near_port $part "scan_out\[$port\]"]
     }
     lset chains $i [concat [lindex $chains $i] $part]
   }
-  set first_branch 0
 }
 
 foreach port $top_chain_ports chain_flops $chains {

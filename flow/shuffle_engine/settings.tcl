@@ -40,6 +40,7 @@ set top_strap_pitch 10.8
 set supply_pin_layer M9
 
 # Placement
+set port_register_fill 0.4
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
