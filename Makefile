@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-.PHONY: all synth lint bench mutants early prove signoff ci check-designs test-checks FORCE
+.PHONY: all synth lint bench mutants early prove signoff ci check-designs check-placed test-checks FORCE
 
 all: synth
 
@@ -98,8 +98,10 @@ early: $(addprefix early-,$(LEVELS))
 PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(part)/$(part)_$(corner).lib))
 EARLY_VIEWS_shuffle_engine := $(if $(filter-out $(wildcard $(PARTITION_VIEWS)),$(PARTITION_VIEWS)),-D views=build/views-unwritten)
 
-early-%: $$(NETLIST_$$*)
-	$(SIGNOFF) run signoff/$*.toml --early $< $(EARLY_VIEWS_$*) -j $(TOOL_THREADS) --out build/signoff-early/$*
+# Each level is judged on the DEF that its placement wrote.
+early-%: build/%/3_place.odb
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_place.def $(EARLY_VIEWS_$*) -j $(TOOL_THREADS) \
+		--out build/signoff-early/$*
 	python3 scripts/require_pass.py build/signoff-early/$*/report.json lock sdc constrained exceptions
 
 # Equivalence of each level's last netlist with its RTL
@@ -116,8 +118,14 @@ signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS))
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --out build/signoff-$*
 
+# Placed slack and electrical limits, against the pending list
+check-placed: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
+	python3 scripts/check_placed.py $(foreach level,$(LEVELS),$(level)=build/$(level)/3_place.rpt)
+
 # The project's own checks must fail on these inputs
 test-checks:
+	! python3 scripts/check_placed.py compute_tile=tests/cases/placed/negative_slack.rpt 2> $(SYNTH_DIR)/test-checks.err
+	grep -q "signoff/pending has no placed_setup_compute_tile" $(SYNTH_DIR)/test-checks.err
 	! python3 scripts/check_synthesis.py tests/cases/synthesis/slvt_over.csv 2> $(SYNTH_DIR)/test-checks.err
 	grep -q "compute_tile: SLVT is 30.0% of cells" $(SYNTH_DIR)/test-checks.err
 	! python3 scripts/check_synthesis.py tests/cases/synthesis/unread_figure.csv 2> $(SYNTH_DIR)/test-checks.err
@@ -131,7 +139,7 @@ test-checks:
 
 # Continuous integration, one step after another
 CI_STEPS ?= designs=check-designs own-checks=test-checks bench=bench mutants=mutants synthesis=synth early=early \
-	layout=layout floorplan=check-floorplan floorplan-test=test-check-floorplan equivalence=prove
+	layout=layout placed=check-placed floorplan=check-floorplan floorplan-test=test-check-floorplan equivalence=prove
 
 ci:
 	scripts/run_steps $(CI_STEPS)
