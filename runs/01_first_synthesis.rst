@@ -33,7 +33,7 @@ phase register) and the divider's clock gate.
 
 At the resynthesis the whole engine comes to 4 x 35,339 + 34,298 + 1,984 = 177,638 standard
 cells, about 58% of the 305,000 planned. A tile is 35,339 cells against the 65,000 planned. The
-first placements (``02_track_grid_outlines.rst``) grew that by about 10%. LANES = 32 is already
+first placements (the run record "Placement of all three levels on track-grid outlines") grew that by about 10%. LANES = 32 is already
 the larger of the two values, so the smaller value would move the count further from the plan.
 
 About a fifth of the cells are inverters. Each DFFHQN drives its readers through one, because

@@ -5,7 +5,7 @@ This run tried ``set_layout_estimate -figures {derate 0.08}`` in the synthesis s
 builds paths between registers 8% longer than the constraints time them. Both partitions were
 synthesized on the RTL with the tile's split requantizer and the stream unit's port capture
 registers, once without the line and once with it, and both netlists were placed with the same
-flow as in ``04_placement_timing_repair.rst``. The line was not kept.
+flow as in the run record "Placement with setup repair and port register strips". The line was not kept.
 
 Synthesis
 ---------
@@ -41,6 +41,6 @@ Level              Derate        Before       WNS (ps)    Cells    SLVT share Ce
 ================== ============= ============ =========== ======== ========== ===============
 
 Once the placement stage repairs setup, the derate moves WNS by less than the 9 ps that a
-different scan stitch alone moved it in ``04_placement_timing_repair.rst``, and it costs 1.4% and
+different scan stitch alone moved it in the run record "Placement with setup repair and port register strips", and it costs 1.4% and
 4.6% of cell area and more SLVT cells. We therefore synthesize without it, and the placement run
 uses the netlists without the derate.

@@ -4,7 +4,7 @@ Placement with setup repair and port register strips
 This run placed the three levels on the RTL with the tile's split requantizer and operand
 registers, the stream unit's port capture registers, feed stage and per-lane output selects, and
 the top's status bridge and irq gate. The netlists are synthesized without a layout derate
-(``03_layout_estimate_derate.rst``), and the outlines are those of ``02_track_grid_outlines.rst``.
+(the run record "Synthesis with a layout derate"), and the outlines are those of the run record "Placement of all three levels on track-grid outlines".
 Against that run the placement stage gained a setup repair, strips that hold the port registers
 by their pins during global placement, and scan chains that end at the flop nearest their scan
 output port. Figures are at the slow corner with each level's functional constraints, with scan
@@ -23,7 +23,7 @@ Level              WNS (ps)    TNS (ps)    Failing   Hold WNS  Utilization SLVT 
 ``shuffle_engine`` +32.4       0           0         -11.5     86.2%       0.1%       2,808
 ================== =========== =========== ========= ========= =========== ========== ========
 
-In ``02_track_grid_outlines.rst`` the same levels were placed at -44.0, -70.5 and -11.5 ps, with
+In the run record "Placement of all three levels on track-grid outlines" the same levels were placed at -44.0, -70.5 and -11.5 ps, with
 TNS of -1,720.8, -4,263.4 and -20.4 ps. Hold is timed with ideal clocks and is left to the clock
 tree stage. The top's 257 hold misses are the stream inputs (``s_axis_*``) and one ``scan_in``,
 which reach the stream unit's pins 2 ps after the mean clock arrival, while its capture
