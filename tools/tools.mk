@@ -10,7 +10,7 @@ TOOL_THREADS ?= 4
 SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>&1)
 
 # Commands that a build needs on PATH
-TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(EQCHECK)
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 
 check-tools:
 	@for command in $(TOOL_COMMANDS) openroad verilator signoff; do \
@@ -40,3 +40,12 @@ run_layout = $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&
 # Equivalence of a netlist with its RTL
 # $(call prove_netlist,TOP,SYNTH_DIR,SOURCES,BLACKBOXES,LIBERTY,RESETS,NETLIST)
 prove_netlist = TOOL_THREADS=$(TOOL_THREADS) tools/prove_netlist.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' $(7)
+
+# Four-state simulation of a bench, compiled and run at once, which exits 1 on $error
+# $(call simulate_four_state,TOP,SEED,SOURCES,OPTIONS)
+simulate_four_state = $(POPPY) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --top $(1) --seed $(2) $(4) $(3)
+
+# Netlist simulation with the kit's cell models, their timing left out
+# $(call simulate_netlist,TOP,SEED,SOURCES,OPTIONS)
+simulate_netlist = $(POPPY) sim -nospecify --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
+	--top $(1) --seed $(2) $(4) $(3)
