@@ -194,7 +194,13 @@ module stream_output
       read_beat <= issue_beat;
       read_last <= buffer_last[head_entry] && issue_beat == 2'd3;
     end
-    if (read_valid) begin
+  end
+
+  // m_axis_tlast follows this register while the output is idle, so it takes a reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_last <= 1'b0;
+    end else if (read_valid) begin
       data_last <= read_last;
     end
   end
