@@ -122,8 +122,81 @@ signoff-%:
 check-placed: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
 	python3 scripts/check_placed.py $(foreach level,$(LEVELS),$(level)=build/$(level)/3_place.rpt)
 
+# Own checks
+OWN_DIR := build/own_checks
+OWN_TIMEOUT := 600
+NETLIST_DIR := $(OWN_DIR)/netlists
+CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+PARTITION_LEFS := $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef)
+NETLIST_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef) $(PARTITION_LEFS)
+
+.PHONY: check-xprop check-scan check-exchange
+
+# Reset from an unknown start, with the resets released together or 5 cycles apart
+XPROP_DIR := $(OWN_DIR)/xprop
+XPROP_RELEASES := together core_first cfg_first
+XPROP_BENCH := $(MACRO_MODELS) tb/macros/ICGx1_ASAP7_75t_R.sv tb/xprop_tb.sv
+
+# $(call run_xprop,SOURCES,PLUSARGS,LOG)
+run_xprop = timeout $(OWN_TIMEOUT) $(call simulate_four_state,xprop_tb,1,$(1) $(XPROP_BENCH),$(2)) > $(3) 2>&1
+
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	@faults=0; \
+	for release in $(XPROP_RELEASES); do \
+		for ready in "" +ready_low; do \
+			log=$(XPROP_DIR)/$$release$$ready.log; \
+			if $(call run_xprop,$(RTL_shuffle_engine),+release=$$release $$ready,$$log); then \
+				grep -h '^xprop .*: pass' $$log || { echo "xprop $$release: no verdict in $$log" >&2; faults=1; }; \
+			else \
+				grep -h '^xprop' $$log >&2 || tail -n 5 $$log >&2; \
+				faults=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$faults
+
+# Netlists of the placed levels
+.PRECIOUS: $(NETLIST_DIR)/%.v
+$(NETLIST_DIR)/%.v: build/%/3_place.odb scripts/scan_netlist.tcl
+	@mkdir -p $(@D)
+	PLACED_DB=$< NETLIST=$@ $(call run_layout,scripts/scan_netlist.tcl,$(NETLIST_DIR)/$*.log)
+
+# Scan shift through each level's chains, with the top's partitions left empty
+SCAN_DIR := $(OWN_DIR)/scan
+SCAN_PORTS_compute_tile := 2
+SCAN_PORTS_stream_unit := 2
+SCAN_PORTS_shuffle_engine := 12
+SCAN_CHAINS_compute_tile := 0 1
+SCAN_CHAINS_stream_unit := 0 1
+SCAN_CHAINS_shuffle_engine := 10 11
+SCAN_STUBS_shuffle_engine := $(foreach part,$(PARTITIONS),$(NETLIST_DIR)/$(part).v)
+
+# $(call scan_shift,NETLIST,TOP,CHAINS,STUBS,OUT)
+scan_shift = { mkdir -p $(dir $(5)) \
+	&& cycles=$$(python3 scripts/scan_chains.py prepare $(1) --out $(5).sim.v $(if $(4),--stubs $(4))) \
+	&& status=0 \
+	&& { timeout $(OWN_TIMEOUT) $(call simulate_netlist,scan_shift_tb,1,$(CELL_MODELS) $(MACRO_MODELS) \
+		$(5).sim.v tb/scan_shift_tb.sv,-D SCAN_TOP=$(2) -D SCAN_CHAINS=$(SCAN_PORTS_$(2)) +cycles=$$cycles) \
+		> $(5).sim.log 2>&1 || status=$$?; } \
+	&& python3 scripts/scan_chains.py judge $(1) $(5).sim.log --status $$status --top $(2) --chains $(3) \
+		--lef $(NETLIST_LEFS); }
+
+check-scan: $(addprefix scan-,$(LEVELS))
+
+scan-%: $(NETLIST_DIR)/%.v $$(SCAN_STUBS_$$*) $(PARTITION_LEFS) FORCE
+	@$(call scan_shift,$<,$*,$(SCAN_CHAINS_$*),$(SCAN_STUBS_$*),$(SCAN_DIR)/$*)
+
+# Exchange latency of the 16 tile pairs
+check-exchange: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PARTITION_LEFS)
+	python3 scripts/exchange_latency.py $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v \
+		--lef $(NETLIST_LEFS)
+
 # The project's own checks must fail on these inputs
-test-checks:
+test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PARTITION_LEFS)
 	! python3 scripts/check_placed.py compute_tile=tests/cases/placed/negative_slack.rpt 2> $(SYNTH_DIR)/test-checks.err
 	grep -q "signoff/pending has no placed_setup_compute_tile" $(SYNTH_DIR)/test-checks.err
 	! python3 scripts/check_synthesis.py tests/cases/synthesis/slvt_over.csv 2> $(SYNTH_DIR)/test-checks.err
@@ -136,10 +209,33 @@ test-checks:
 	grep -q "exchange_hub.sv is not among the files" $(SYNTH_DIR)/test-checks.err
 	! python3 scripts/require_pass.py tests/cases/reports/bench_open.json lock design bench 2> $(SYNTH_DIR)/test-checks.err
 	grep -q "bench is open" $(SYNTH_DIR)/test-checks.err
+	rm -rf $(OWN_DIR)/tests && mkdir -p $(OWN_DIR)/tests && cp -r rtl $(OWN_DIR)/tests/
+	patch -s -d $(OWN_DIR)/tests -p1 < tests/cases/check_xprop/bresp_without_reset.patch
+	! $(call run_xprop,$(addprefix $(OWN_DIR)/tests/,$(RTL_shuffle_engine)),+release=together,$(OWN_DIR)/tests/xprop.log)
+	grep -q "xprop together: s_axil_bresp is unknown" $(OWN_DIR)/tests/xprop.log
+	python3 tests/cases/check_scan/cut_connection.py $(NETLIST_DIR)/compute_tile.v $(OWN_DIR)/tests/cut_connection.v
+	! $(call scan_shift,$(OWN_DIR)/tests/cut_connection.v,compute_tile,0 1,,$(OWN_DIR)/tests/cut_connection) \
+		2> $(OWN_DIR)/tests/scan.err
+	grep -q "chain [01]: breaks after" $(OWN_DIR)/tests/scan.err
+	grep -q "does not repeat scan_in" $(OWN_DIR)/tests/scan.err
+	python3 tests/cases/check_scan/swapped_inputs.py $(NETLIST_DIR)/compute_tile.v $(OWN_DIR)/tests/swapped_inputs.v \
+		compute_tile $(NETLIST_LEFS)
+	! $(call scan_shift,$(OWN_DIR)/tests/swapped_inputs.v,compute_tile,0 1,,$(OWN_DIR)/tests/swapped_inputs) \
+		2> $(OWN_DIR)/tests/scan.err
+	grep -q "100 scan flops are on no chain" $(OWN_DIR)/tests/scan.err
+	python3 tests/cases/check_exchange/extra_station.py $(NETLIST_DIR)/shuffle_engine.v $(OWN_DIR)/tests/extra_station.v
+	! python3 scripts/exchange_latency.py $(NETLIST_DIR)/compute_tile.v $(OWN_DIR)/tests/extra_station.v \
+		--lef $(NETLIST_LEFS) > $(OWN_DIR)/tests/extra_station.out 2> $(OWN_DIR)/tests/exchange.err
+	grep -q "pair 3 to 2: 6 edges, where other pairs take 5" $(OWN_DIR)/tests/exchange.err
+	python3 tests/cases/check_exchange/extra_station.py $(NETLIST_DIR)/shuffle_engine.v $(OWN_DIR)/tests/two_stations.v 2
+	! python3 scripts/exchange_latency.py $(NETLIST_DIR)/compute_tile.v $(OWN_DIR)/tests/two_stations.v \
+		--lef $(NETLIST_LEFS) > $(OWN_DIR)/tests/two_stations.out 2> $(OWN_DIR)/tests/exchange.err
+	grep -q "pair 0 to 2: 7 edges, over the limit of 6" $(OWN_DIR)/tests/exchange.err
 
 # Continuous integration, one step after another
-CI_STEPS ?= designs=check-designs own-checks=test-checks bench=bench mutants=mutants synthesis=synth early=early \
-	layout=layout placed=check-placed floorplan=check-floorplan floorplan-test=test-check-floorplan equivalence=prove
+CI_STEPS ?= designs=check-designs bench=bench mutants=mutants synthesis=synth layout=layout \
+	placed=check-placed early=early own-checks=test-checks xprop=check-xprop scan=check-scan \
+	exchange=check-exchange floorplan=check-floorplan floorplan-test=test-check-floorplan equivalence=prove
 
 ci:
 	scripts/run_steps $(CI_STEPS)
