@@ -126,9 +126,16 @@ module tile_depthwise_unit
   end
 
   // Stage output register
+  // We write each byte under a decoded index rather than at an offset computed from the index.
+  // Yosys reads a write at a variable offset as a shift by a negative amount, and Verilator
+  // evaluates that shift as none, so a simulation of Yosys's reading loses the results.
   always_ff @(posedge clk) begin
-    for (int channel = 0; channel < CHANNELS_PER_CYCLE; channel++) begin
-      result[8*(CHANNELS_PER_CYCLE*index_pipe[WRITE_DELAY - 1] + channel) +: 8] <= {1'b0, aligned_value[channel]};
+    for (int step = 0; step < SLOT_CYCLES; step++) begin
+      if (index_pipe[WRITE_DELAY - 1] == INDEX_BITS'(step)) begin
+        for (int channel = 0; channel < CHANNELS_PER_CYCLE; channel++) begin
+          result[8*(CHANNELS_PER_CYCLE*step + channel) +: 8] <= {1'b0, aligned_value[channel]};
+        end
+      end
     end
   end
 
