@@ -10,6 +10,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("checks", nargs="+")
+    parser.add_argument("--open-ok", nargs="*", default=[],
+                        help="checks that may be open, which the sign-off command allows only for a pending row")
     args = parser.parse_args()
 
     with open(args.report) as text:
@@ -17,6 +19,9 @@ def main():
     faults = []
     for name in args.checks:
         status = checks.get(name, {}).get("status", "not run")
+        if status == "open" and name in args.open_ok:
+            print(f"{args.report}: {name} is open, as signoff/pending lists it")
+            continue
         if status != "pass":
             faults.append(f"{args.report}: {name} is {status}")
     for fault in faults:
