@@ -33,6 +33,13 @@ the port is a control output and has to be known. In a copy of the RTL under ``b
 ``data_last`` a reset to 0, and all six runs then passed, with ``s_axis_tready`` high at the 9th
 edge after ``core_rst_n`` is released. The fix in ``rtl/`` is left to the stream unit's owner.
 
+After the fix
+-------------
+
+We gave ``data_last`` a synchronous reset to 0 (commit ``db7b732``), so ``m_axis_tlast`` is known
+from the first edge after the stream unit leaves reset. The six runs then passed, each with 393
+edges checked and ``s_axis_tready`` high at the 9th edge after ``core_rst_n`` was released.
+
 Scan shift
 ----------
 

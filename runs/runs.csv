@@ -15,3 +15,6 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 04_placement_timing_repair,placement,compute_tile,36941,35972,7219,3.3,0.0,22.7,0,0,15928.7
 04_placement_timing_repair,placement,stream_unit,39308,36660,10524,33.3,0.0,17.0,0,0,17723.9
 04_placement_timing_repair,placement,shuffle_engine,2808,1979,903,32.4,0.0,-11.5,0,0,457.3
+06_placement_after_rtl_fixes,placement,compute_tile,36941,35972,7219,3.3,0.0,22.7,0,0,15928.7
+06_placement_after_rtl_fixes,placement,stream_unit,39284,,,29.1,0.0,,0,0,
+06_placement_after_rtl_fixes,placement,shuffle_engine,2794,,,24.8,0.0,-11.6,0,0,
