@@ -41,7 +41,9 @@ Software sequence
 Views handed off
 ----------------
 
-``make handoff`` writes, under ``build/handoff/``, the GDS and LEF abstracts of both partitions,
-the assembled top GDS, the top's LEF and Liberty views at SS, TT and FF, the netlist, SPEF and
-SDC by mode, the partition budget and clock-latency tables and the pin orders. The figures in the
-README name the run and commit that made them.
+The hand-off views are the GDS and LEF abstracts of both partitions, the assembled top GDS, the
+top's LEF and Liberty views at SS, TT and FF, the netlist, SPEF and SDC by mode, the partition
+budget and clock-latency tables and the pin orders. At this stage the flow writes the partitions'
+LEF and Liberty views from their placed databases (``make views``); the routed views, the GDS and
+a hand-off target come with the clock tree and routing stages. The figures in the README name the
+run and commit that made them.
