@@ -112,3 +112,35 @@ test-check-floorplan: build/compute_tile/3_place.odb
 		| diff tests/cases/check_floorplan/pin_wrong_side.expected -
 
 .PHONY: views $(addprefix views-,$(PARTITIONS)) layout check-floorplan test-check-floorplan
+
+# Clock tree and routing, on the levels that have them so far
+# Both stages time the slow and fast corners in one session. They restart from the placed
+# database and stay out of the layout target until a level routes within CI's time.
+ROUTED_LEVELS = compute_tile
+
+corner_setup_scripts = flow/common/corners.tcl flow/common/procs.tcl flow/$(1)/settings.tcl \
+	flow/common/clock.tcl flow/common/stage_report.tcl flow/common/ports.tcl flow/common/hold.tcl \
+	flow/common/timing.tcl constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+cts_inputs = $(call corner_setup_scripts,$(1)) flow/$(1)/cts.tcl flow/common/draw.tcl
+route_inputs = $(call corner_setup_scripts,$(1)) flow/$(1)/route.tcl flow/common/draw.tcl flow/common/stream_gds.py
+
+define routed_level
+$(call stage_stamp,$(1),4_cts,$(call cts_inputs,$(1)))
+$(call stage_stamp,$(1),5_route,$(call route_inputs,$(1)))
+
+build/$(1)/4_cts.odb: build/$(1)/4_cts.sha256 build/$(1)/3_place.odb
+	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/cts.tcl,build/$(1)/4_cts.log)
+	$(call draw,$(1),4_cts)
+
+build/$(1)/final.odb: build/$(1)/5_route.sha256 build/$(1)/4_cts.odb
+	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/route.tcl,build/$(1)/5_route.log)
+	$(call draw,$(1),5_route)
+	klayout -zz -r flow/common/stream_gds.py -rd design=build/$(1)/final.def -rd output=build/$(1)/final.gds \
+		-rd platform=$(PLATFORM_DIR) > build/$(1)/final_gds.log 2>&1 || { tail -n 30 build/$(1)/final_gds.log; exit 1; }
+
+cts-$(1): build/$(1)/4_cts.odb
+route-$(1): build/$(1)/final.odb
+
+.PHONY: cts-$(1) route-$(1)
+endef
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_level,$(level))))

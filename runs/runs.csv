@@ -18,3 +18,6 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 06_placement_after_rtl_fixes,placement,compute_tile,36941,35972,7219,3.3,0.0,22.7,0,0,15928.7
 06_placement_after_rtl_fixes,placement,stream_unit,39284,,,29.1,0.0,,0,0,
 06_placement_after_rtl_fixes,placement,shuffle_engine,2794,,,24.8,0.0,-11.6,0,0,
+07_tile_clock_tree_and_routing,clock_tree,compute_tile,37805,,7219,4.0,0.0,-14.2,,0,16038.6
+07_tile_clock_tree_and_routing,global_route,compute_tile,38083,,7219,4.1,0.0,-15.5,0,0,16054.5
+07_tile_clock_tree_and_routing,route,compute_tile,38083,,7219,6.4,0.0,-16.5,0,2,16054.7

@@ -1,0 +1,122 @@
+# Compute tile global and detailed routing
+source $::env(FLOW_DIR)/common/corners.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/stage_report.tcl
+source $flow_dir/common/ports.tcl
+source $flow_dir/common/hold.tcl
+set stage_start [clock seconds]
+read_db $build_dir/4_cts.odb
+source $flow_dir/common/timing.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells */HB*]
+
+# Signals and supplies stay on M1 to M6, with the supply pins on M6.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Global route
+# Without -allow_congestion the router stops on overflow, and so does the stage.
+global_route -congestion_report_file $build_dir/5_1_global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_global_route_before_repair core_clk
+
+# Repair on the global routes
+# The clock tree's wires come out shorter on the global routes than the
+# placement estimated. The root pad and the SRAM clock buffers, whose
+# branches are mostly wire, take their cells again.
+global_route -start_incremental
+set parasitics_source -global_routing
+set registers [register_clock_pins core_clk]
+set register_targets {slow 470.0}
+set sram_leads {slow 45.0 fast 27.0}
+set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_L}
+set sram_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+resize_clock_buffers $registers $register_targets $pad_cells $sram_leads $sram_cells
+repair_design
+repair_setup_and_hold 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_global_route.congestion.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_db $build_dir/5_1_global_route.odb
+report_stage 5_1_global_route core_clk [dict create runtime_s [expr {[clock seconds] - $stage_start}]]
+
+# Detailed routing starts only with setup nearly met. The output hops miss
+# hold by budget, which routing does not change.
+set setup_floor -10.0
+if {[sta::worst_slack -max -corner slow] < $setup_floor} {
+  error "setup WNS at SS is under $setup_floor ps on the global routes: detailed routing not started"
+}
+
+# Detailed route
+set route_start [clock seconds]
+detailed_route -output_drc $build_dir/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+# Clock insertion on the extracted wires
+# Extraction prices the tree's wires lower again than the global routes. The
+# clock buffers take their cells once more, a second root pad is added if it
+# brings the registers nearer 470 ps, and the nets of the cells that were
+# added, changed or moved are routed anew.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route_first.spef
+read_spef $build_dir/5_route_first.spef
+set parasitics_source extracted
+global_route -start_incremental
+set places [dict create]
+foreach inst [[block] getInsts] {
+  dict set places $inst [$inst getLocation]
+}
+set resized [resize_clock_buffers $registers $register_targets $pad_cells $sram_leads $sram_cells]
+pad_clock_root core_clk $registers $register_targets $pad_cells
+detailed_placement
+set touched [dict create]
+foreach inst [[block] getInsts] {
+  if {$inst in $resized || ![dict exists $places $inst] || [$inst getLocation] ne [dict get $places $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "Clock buffers resized on the extracted wires: [llength $resized], nets routed anew: [dict size $touched]"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+set drc_report [open $build_dir/5_route.drc.rpt]
+set router_violations [llength [regexp -all -inline -line {^violation type} [read $drc_report]]]
+close $drc_report
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
+set route_runtime [expr {[clock seconds] - $route_start}]
+
+# Antennas
+set antenna_violations [check_antennas -report_file $build_dir/5_route.antenna.rpt]
+
+# Fill
+# Each threshold flavour has its own implant, so a gap is filled with the
+# filler of its neighbours' flavour.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# Extracted timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_stage 5_route core_clk [dict create runtime_s [expr {[clock seconds] - $stage_start}] \
+  detailed_route_s $route_runtime router_violations $router_violations antenna_violations $antenna_violations]
