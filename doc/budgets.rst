@@ -11,10 +11,10 @@ registers from the same edge.
 A partition output must reach its pin within 180 ps of the mean arrival, which is an output
 delay of 741 - 180 = 561 ps, and an input reaches the pin at most 500 ps after the mean. The top's
 wires and its link station take the rest of the 741 ps period. For hold, the earliest arrival the
-top can give at an input is about 50 ps after the mean at FF. An output must hold until 45 ps after
-the mean: the top's station register is clocked up to 25 ps after the mean and needs up to 20 ps
-of hold at its D pin, and we take the wire to it as zero. Uncertainty (22 ps setup, 10 ps hold)
-and the 5% derates come on top of these figures.
+top can give at an input is about 50 ps after the mean at FF. An output must hold until 25 ps after
+the mean. The top's station register is clocked up to 25 ps after the mean and needs up to 20 ps
+of hold at its D pin, so the top's wire and the delay cells in front of the station give the other
+20 ps. Uncertainty (22 ps setup, 10 ps hold) and the 5% derates come on top of these figures.
 
 Port budgets
 ------------
@@ -27,17 +27,17 @@ Partition        Port group                                      Dir   Setup bud
 ================ =============================================== ===== ============== ===============
 ``compute_tile`` ``rst_n``, ``feed_*``                           in    500 ps         50 ps
 ``compute_tile`` ``exchange_in_*``                               in    500 ps         50 ps
-``compute_tile`` ``exchange_out_*``                              out   180 ps         45 ps
-``compute_tile`` ``result_*``                                    out   180 ps         45 ps
+``compute_tile`` ``exchange_out_*``                              out   180 ps         25 ps
+``compute_tile`` ``result_*``                                    out   180 ps         25 ps
 ``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    500 ps         50 ps
                  ``_tuser``, ``m_axis_tready``
-``stream_unit``  ``s_axis_tready``, ``m_axis_*``                 out   180 ps         45 ps
-``stream_unit``  ``feed0_*`` to ``feed3_*``                      out   180 ps         45 ps
+``stream_unit``  ``s_axis_tready``, ``m_axis_*``                 out   180 ps         25 ps
+``stream_unit``  ``feed0_*`` to ``feed3_*``                      out   180 ps         25 ps
 ``stream_unit``  ``result0_*`` to ``result3_*``                  in    500 ps         50 ps
 ``stream_unit``  ``rst_n``, ``cfg_*``                            in    500 ps         50 ps
-``stream_unit``  ``status_*``                                    out   180 ps         45 ps
+``stream_unit``  ``status_*``                                    out   180 ps         25 ps
 both             ``scan_in`` (func)                              in    500 ps         50 ps
-both             ``scan_out`` (func)                             out   180 ps         45 ps
+both             ``scan_out`` (func)                             out   180 ps         25 ps
 both             ``scan_in``, ``scan_en``, ``test_mode`` (shift) in    2,000 ps       0 ps
 both             ``scan_out`` (shift)                            out   2,000 ps       0 ps
 ================ =============================================== ===== ============== ===============
@@ -45,7 +45,7 @@ both             ``scan_out`` (shift)                            out   2,000 ps 
 An input's setup budget is its latest arrival after the mean, and its hold budget its earliest.
 An output's setup budget is the latest time at which it reaches the pin, and its hold budget the
 time until which it must hold. In the SDC these are ``set_input_delay -max 500 -min 50`` and
-``set_output_delay -max 561 -min -45``. The same figures stand as ``[[timing.port]]`` entries in
+``set_output_delay -max 561 -min -25``. The same figures stand as ``[[timing.port]]`` entries in
 each partition's sign-off configuration, so that the sign-off's sdc check holds the SDC to them.
 
 Clock latency
@@ -81,6 +81,20 @@ Ports                                               Mode  Clock     Budget in, o
 
 Rebudgeting
 -----------
+
+The output hold budget was first 45 ps, with the whole hop's hold inside the partition. On the
+routed tile (run record "Output hop budget of the compute tile") no cell mix met both the 180 ps
+setup budget at SS and 45 ps of hold at FF, since every ps of delay added for hold at FF cost 1.6
+ps or more of setup at SS. The hold budget of every partition output is now 25 ps, and the top's
+side of the hop takes the other 20 ps, where the spine has room for delay cells.
+
+=================== ================= =================
+Output hold budget  Before            Now
+=================== ================= =================
+``compute_tile``    45 ps             25 ps
+``stream_unit``     45 ps             25 ps
+Top, at the station 0 ps              20 ps
+=================== ================= =================
 
 Once flat timing of the placed levels exists, the hop can be split by measured figures. The
 numbers stand in the SDCs of both modes (``input_max``, ``input_min``, ``output_max``,

@@ -39,7 +39,7 @@ input_ns = [0.050, 0.500]
 
 [[timing.port]]
 name = ["result_*", "exchange_out_*"]
-output_ns = [-0.045, 0.561]
+output_ns = [-0.025, 0.561]
 
 [[timing.port]]
 name = ["scan_in*"]
@@ -49,7 +49,7 @@ input_ns = [0.050, 0.500]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.045, 0.561]
+output_ns = [-0.025, 0.561]
 
 # Scan ports in shift, at the top's scan budgets
 [[timing.port]]

@@ -40,7 +40,7 @@ input_ns = [0.050, 0.500]
 
 [[timing.port]]
 name = ["s_axis_tready", "m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "feed*", "status_*"]
-output_ns = [-0.045, 0.561]
+output_ns = [-0.025, 0.561]
 
 [[timing.port]]
 name = ["scan_in*"]
@@ -50,7 +50,7 @@ input_ns = [0.050, 0.500]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.045, 0.561]
+output_ns = [-0.025, 0.561]
 
 # Scan ports in shift, at the top's scan budgets
 [[timing.port]]
