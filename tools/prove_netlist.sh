@@ -28,10 +28,20 @@ for module in $blackboxes; do
 done
 
 # Reference and netlist
-gatesyn ref --top "$top" "${library_words[@]}" "${box_words[@]}" --threads "$threads" \
-    --findings "$work/in/findings.txt" -o "$work/in/reference.v" $sources
-cp "$netlist" "$work/in/netlist.v"
-cp -r "$synth_dir/stages" "$work/in/stages"
+# A layout netlist has scan chains: scan_en is held low, and the scan outputs, which the RTL drives
+# low, are taken off both designs. Synthesis hints serve only its own netlist.
+if [[ $netlist -ef $synth_dir/$top.v ]]; then
+    gatesyn ref --top "$top" "${library_words[@]}" "${box_words[@]}" --threads "$threads" \
+        --findings "$work/in/findings.txt" -o "$work/in/reference.v" $sources
+    cp "$netlist" "$work/in/netlist.v"
+    cp -r "$synth_dir/stages" "$work/in/stages"
+    job_extra="hints: ['in/stages']"
+else
+    gatesyn ref --top "$top" "${library_words[@]}" "${box_words[@]}" --threads "$threads" --remove-port scan_out \
+        --findings "$work/in/findings.txt" -o "$work/in/reference.v" $sources
+    python3 scripts/proof_netlist.py "$netlist" "$work/in/netlist.v" "$top"
+    job_extra="constants: {scan_en: 0}"
+fi
 
 # An x of the RTL may take any value
 golden_x=free
@@ -60,8 +70,8 @@ coarse_cells: true
 clock: [core_clk]
 reset: {${reset_map%, }}
 reset_cycles: 40
+$job_extra
 control_rule: $control_rule
-hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: 1800
