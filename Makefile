@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-.PHONY: all synth lint bench mutants early prove signoff ci check-designs check-placed test-checks FORCE
+.PHONY: all synth lint bench mutants early prove signoff ci check-designs check-placed check-routed test-checks FORCE
 
 all: synth
 
@@ -30,6 +30,14 @@ MACRO_LIBERTY := $(KIT_LIBERTY)/fakeram_256x128.lib $(KIT_LIBERTY)/fakeram7_64x2
 # The macros' views go last, because the first file sets the time unit (ps) and the fakerams are in ns.
 SYNTH_LIBERTY := $(CELL_LIBERTY) $(MACRO_LIBERTY)
 
+# The layout also uses SLVT cells, so proofs read every flavour.
+PROOF_LIBERTY := $(foreach vt,LVT RVT SLVT, \
+	$(KIT_LIBERTY)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIBERTY)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(KIT_LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) $(MACRO_LIBERTY)
+
 MACRO_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x256.sv
 
 # Sources, netlists and constraints by level
@@ -45,8 +53,8 @@ RESETS_compute_tile := rst_n
 RESETS_stream_unit := rst_n
 RESETS_shuffle_engine := core_rst_n cfg_rst_n
 
-# The flow may point these at its latest netlist of a level
-$(foreach level,$(LEVELS),$(eval LAST_NETLIST_$(level) ?= $(NETLIST_$(level))))
+# The last netlist of a level's flow: the routed one where the level is routed
+last_netlist = $(if $(filter $(1),$(ROUTED_LEVELS)),build/$(1)/final.v,$(NETLIST_$(1)))
 
 # Synthesis
 define synthesis_rules
@@ -107,20 +115,25 @@ early-%: build/%/3_place.odb
 # Equivalence of each level's last netlist with its RTL
 prove: $(addprefix prove-,$(LEVELS))
 
-prove-%: $$(NETLIST_$$*)
-	$(call prove_netlist,$*,$(SYNTH_DIR)/$*,$(RTL_$*),$(BLACKBOXES_$*),$(SYNTH_LIBERTY),$(RESETS_$*),$(LAST_NETLIST_$*))
+prove-%: $$(NETLIST_$$*) $$(call last_netlist,$$*)
+	$(call prove_netlist,$*,$(SYNTH_DIR)/$*,$(RTL_$*),$(BLACKBOXES_$*),$(PROOF_LIBERTY),$(RESETS_$*),$(call last_netlist,$*))
 
 # Whole sign-off, partitions before the top
 signoff: $(addprefix signoff-,$(LEVELS))
 
 signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS))
 
-signoff-%:
+# Each level is judged on its routed layout. The top's levels check reads the partitions' reports.
+signoff-%: build/%/final.odb
 	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --out build/signoff-$*
 
 # Placed slack and electrical limits, against the pending list
 check-placed: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
 	python3 scripts/check_placed.py $(foreach level,$(LEVELS),$(level)=build/$(level)/3_place.rpt)
+
+# Routed slack, router faults and electrical limits, against the pending list
+check-routed: $$(foreach level,$$(ROUTED_LEVELS),build/$$(level)/final.odb)
+	python3 scripts/check_routed.py $(foreach level,$(ROUTED_LEVELS),$(level)=build/$(level)/5_route.rpt)
 
 # Own checks
 OWN_DIR := build/own_checks
@@ -199,6 +212,12 @@ check-exchange: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(
 test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PARTITION_LEFS)
 	! python3 scripts/check_placed.py compute_tile=tests/cases/placed/negative_slack.rpt 2> $(SYNTH_DIR)/test-checks.err
 	grep -q "signoff/pending has no placed_setup_compute_tile" $(SYNTH_DIR)/test-checks.err
+	! python3 scripts/check_routed.py compute_tile=tests/cases/routed/router_faults.rpt 2> $(SYNTH_DIR)/test-checks.err
+	grep -q "3 router violations, and signoff/pending has no routed_drc_compute_tile" $(SYNTH_DIR)/test-checks.err
+	grep -q "hold WNS at FF -16.5 ps, and signoff/pending has no routed_hold_compute_tile" $(SYNTH_DIR)/test-checks.err
+	! python3 scripts/proof_netlist.py tests/cases/proof_netlist/no_scan_out.v $(SYNTH_DIR)/no_scan_out.v compute_tile \
+		2> $(SYNTH_DIR)/test-checks.err
+	grep -q "compute_tile has no scan_out port" $(SYNTH_DIR)/test-checks.err
 	! python3 scripts/check_synthesis.py tests/cases/synthesis/slvt_over.csv 2> $(SYNTH_DIR)/test-checks.err
 	grep -q "compute_tile: SLVT is 30.0% of cells" $(SYNTH_DIR)/test-checks.err
 	! python3 scripts/check_synthesis.py tests/cases/synthesis/unread_figure.csv 2> $(SYNTH_DIR)/test-checks.err
@@ -234,7 +253,7 @@ test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PAR
 
 # Continuous integration, one step after another
 CI_STEPS ?= designs=check-designs bench=bench mutants=mutants synthesis=synth layout=layout \
-	placed=check-placed early=early own-checks=test-checks xprop=check-xprop scan=check-scan \
+	placed=check-placed routed=check-routed early=early own-checks=test-checks xprop=check-xprop scan=check-scan \
 	exchange=check-exchange floorplan=check-floorplan floorplan-test=test-check-floorplan equivalence=prove
 
 ci:
