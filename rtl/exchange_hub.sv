@@ -34,8 +34,18 @@ module exchange_hub
     end
   end
 
+  // The checks start once a reset has been seen, since a random start state can break them
+  // before the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (out_valid == '0 || out_valid == '1)
         else $error("exchange valids out of step: %b", out_valid);
     end

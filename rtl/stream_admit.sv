@@ -356,8 +356,18 @@ module stream_admit
 
   assign busy = strip_open | pad_row | weight_load | !drained;
 
+  // The checks start once a reset has been seen, since a random start state can break them
+  // before the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(reserve && !credit_free))
         else $error("output reserved without a free credit");
       assert (!(admit && sending))

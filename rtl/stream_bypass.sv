@@ -87,8 +87,18 @@ module stream_bypass #(
   // Occupancy checks
   assign occupancy = write_pointer - read_pointer;
 
+  // The checks start once a reset has been seen, since a random start state can break them
+  // before the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (occupancy <= 9'(OCCUPANCY_LIMIT))
         else $error("bypass delay holds %0d pixels", occupancy);
       assert (!(read_enable && read_bank == 2'd0 && occupancy == 9'd0))

@@ -98,8 +98,18 @@ module stream_feed
 
   assign busy = (link_valid != '0) || (feed_valid != '0);
 
+  // The checks start once a reset has been seen, since a random start state can break them
+  // before the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (3'(tag_load) + 3'(pixel_load) + 3'(weight_header_load) + 3'(weight_data_load) <= 3'd1)
         else $error("two kinds of feed word in one cycle");
     end

@@ -176,9 +176,19 @@ module stream_input (
 
   assign busy = taken | !skid_empty | (group_count[0] != 3'd0) | (group_count[1] != 3'd0);
 
+  // The checks start once a reset has been seen, since a random start state can break them
+  // before the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Buffer checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (skid_count_next <= 2'(SKID_DEPTH))
         else $error("input beat pushed into a full skid buffer");
       assert (!(head_release && head_count != 3'd4))

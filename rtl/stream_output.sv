@@ -301,9 +301,19 @@ module stream_output
     end
   end
 
+  // The checks start once a reset has been seen, since a random start state can break them
+  // before the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Link and buffer checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (link_valid == {TILES{link_valid[0]}})
         else $error("result links out of step: valid %b", link_valid);
       assert (!link_valid[0] || link_start == {TILES{link_start[0]}})
