@@ -41,8 +41,9 @@ set input_min 50
 set output_max 561
 
 # The top's station register is clocked up to 25 ps after the mean arrival and needs up to 20 ps
-# of hold at its D pin. We take the wire to it as zero, so an output holds until 45 ps after the mean.
-set output_min -45
+# of hold at its D pin. An output holds until 25 ps after the mean, and the top's wire and delay
+# cells in front of the station give the other 20 ps.
+set output_min -25
 
 # Input stream
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready}]

@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; scan_en is low in operation"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no clock gate, so test mode selects nothing in it; the port stands so that both partitions have the same test ports"
+
 # Hop budgets, from the mean clock arrival at our registers
 [[timing.port]]
 name = ["rst_n", "feed_*", "exchange_in_*"]
