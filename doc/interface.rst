@@ -248,7 +248,9 @@ register, so it has one rising edge in every two core cycles. ``cfg_phase`` is a
 register equal to that enable: it is high in each core cycle that ends on a rising edge of
 ``cfg_clk``. The SoC samples the control port's outputs and launches its inputs on those edges.
 
-In scan shift (``test_mode = 1``) the gate passes every edge of ``core_clk``.
+With ``test_mode = 1``, in scan shift and capture, the gate passes every edge of ``core_clk``. The
+control port then runs on every core edge and answers a read in the core cycle after it accepts
+it, and ``cfg_phase``, which keeps alternating, no longer marks the ``cfg_clk`` edges.
 
 Resets
 ------

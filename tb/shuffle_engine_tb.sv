@@ -69,7 +69,13 @@ module shuffle_engine_tb;
   logic         s_axil_rready = 1'b0;
   wire          cfg_phase;
 
-  // Control and reset pins
+  // Test ports
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [11:0]  scan_in = '0;
+  wire  [11:0]  scan_out;
+
+  // Control, reset and test pins
   // The steps below are class methods, and the simulator does not wake combinational logic on
   // a variable that a class method writes. So the pins are copies, taken at every clock edge by
   // a block of the module itself.
@@ -84,6 +90,7 @@ module shuffle_engine_tb;
   logic  pin_s_axil_rready;
   logic  pin_core_rst_n;
   logic  pin_cfg_rst_n;
+  logic  pin_test_mode;
 
   always @(core_clk) begin
     pin_s_axil_awaddr = s_axil_awaddr;
@@ -97,14 +104,9 @@ module shuffle_engine_tb;
     pin_s_axil_rready = s_axil_rready;
     pin_core_rst_n = core_rst_n;
     pin_cfg_rst_n = cfg_rst_n;
+    pin_test_mode = test_mode;
   end
   wire          irq;
-
-  // Test ports held low
-  logic         test_mode = 1'b0;
-  logic         scan_en = 1'b0;
-  logic [11:0]  scan_in = '0;
-  wire  [11:0]  scan_out;
 
   shuffle_engine dut (
     .core_clk       (core_clk),
@@ -138,7 +140,7 @@ module shuffle_engine_tb;
     .s_axil_rready  (pin_s_axil_rready),
     .cfg_phase      (cfg_phase),
     .irq            (irq),
-    .test_mode      (test_mode),
+    .test_mode      (pin_test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)

@@ -637,6 +637,50 @@
       write_register(IRQ_ENABLE, 0);
     endtask
 
+    // Read in test mode
+    // With test_mode high the divider's clock gate passes every core edge, so the control port runs
+    // on core_clk and answers a read in the core cycle after it accepts it. We keep scan_en low, so
+    // that a netlist with scan chains captures rather than shifts.
+    task automatic read_in_test_mode();
+      bit accepted;
+      int edges;
+      test_mode = 1'b1;
+      wait_cycles(4);
+      s_axil_araddr = ID;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b1;
+      accepted = 0;
+      edges = 0;
+      forever begin
+        @(posedge core_clk);
+        if (accepted) begin
+          if (seen_rvalid !== 1'b1) begin
+            fail("read of ID in test mode not answered in the core cycle after s_axil_arready");
+          end
+          if (seen_rdata !== ID_VALUE || seen_rresp !== OKAY) begin
+            fail($sformatf("read of ID in test mode returned 0x%08h, rresp %b", seen_rdata, seen_rresp));
+          end
+          break;
+        end
+        if (seen_rvalid === 1'b1) begin
+          fail("s_axil_rvalid before the read in test mode was accepted");
+        end
+        accepted = seen_arready === 1'b1;
+        edges++;
+        if (edges > 8) begin
+          fail("read of ID in test mode not accepted after 8 core cycles");
+        end
+        #(drive_delay);
+        if (accepted) begin
+          s_axil_arvalid = 1'b0;
+        end
+      end
+      #(drive_delay);
+      s_axil_rready = 1'b0;
+      test_mode = 1'b0;
+      wait_cycles(4);
+    endtask
+
     // Register map and interrupts
     task automatic test_registers();
       logic [31:0] value;
@@ -660,6 +704,8 @@
       expect_register(STATUS, 0);
       expect_register(IRQ_STATUS, 0);
       expect_register(IRQ_ENABLE, 0);
+      read_in_test_mode();
+      expect_register(ID, ID_VALUE);
 
       // Fields, reserved bits, strobes
       axil_response_delay = 3;

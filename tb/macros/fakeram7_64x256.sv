@@ -10,12 +10,16 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [0:63];
 
+  // We make the read data unknown after every cycle that is not a read, like the model of the
+  // kit's other macros, so that no design may take read data the macro did not give.
   always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

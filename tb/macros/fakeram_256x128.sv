@@ -10,12 +10,16 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
 
+  // We make the read data unknown after every cycle that is not a read, as the kit's model does
+  // after a cycle with ce_in low, so that no design may take read data the macro did not give.
   always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 
