@@ -8,19 +8,27 @@ endif
 LAYOUT_LEVELS = compute_tile stream_unit shuffle_engine
 PARTITIONS = compute_tile stream_unit
 VIEW_CORNERS = slow typical fast
+
+# Levels whose flow goes on to a clock tree and detailed routing. A routed partition's views come
+# from its final database, a placed one's from its placement.
+ROUTED_LEVELS = compute_tile stream_unit shuffle_engine
+view_stage = $(if $(filter $(1),$(ROUTED_LEVELS)),final,3_place)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 setup_scripts = flow/common/setup.tcl flow/common/procs.tcl flow/$(1)/settings.tcl
 
-# The top is placed against the partitions' abstracts and slow views
+# The top is placed against the partitions' abstracts and slow views, and times the fast views too
+# from the clock tree on
 partition_lefs = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef)
 partition_libs = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition)_slow.lib)
-partition_views_shuffle_engine = $(partition_lefs) $(partition_libs)
+partition_fast_libs = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition)_fast.lib)
+partition_views_shuffle_engine = $(partition_lefs) $(partition_libs) $(partition_fast_libs)
 
 layout_env = LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/build/$(1) \
 	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(CURDIR)/build/synth/$(1)/$(1).v \
 	SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc \
 	PARTITION_LEFS='$(if $(filter shuffle_engine,$(1)),$(addprefix $(CURDIR)/,$(partition_lefs)))' \
-	PARTITION_LIBS='$(if $(filter shuffle_engine,$(1)),$(addprefix $(CURDIR)/,$(partition_libs)))'
+	PARTITION_LIBS='$(if $(filter shuffle_engine,$(1)),$(addprefix $(CURDIR)/,$(partition_libs)))' \
+	PARTITION_FAST_LIBS='$(if $(filter shuffle_engine,$(1)),$(addprefix $(CURDIR)/,$(partition_fast_libs)))'
 
 draw = $(call layout_env,$(1)) DEF=build/$(1)/$(2).def PICTURE=build/$(1)/$(2) $(3) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/draw.tcl
@@ -71,31 +79,39 @@ check-floorplan-$(1): build/$(1)/3_place.odb scripts/check_floorplan.tcl
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# Partition views for the top
-# Each corner's timing view is written in a session that has only that corner's cells loaded.
+# Abstracts and timing views, the partitions' for the top and the top's for the SoC
+# Each corner's timing view is written in a session that has only that corner's cells loaded, and
+# the top's reads the partitions' views of that corner.
 define partition_abstract
 $(call stage_stamp,$(1),abstract,$(call abstract_inputs,$(1)))
 
-build/$(1)/$(1).lef: build/$(1)/abstract.sha256 build/$(1)/3_place.odb
-	$(call layout_env,$(1)) $(call run_layout,flow/common/abstract.tcl,build/$(1)/abstract.log)
+build/$(1)/$(1).lef: build/$(1)/abstract.sha256 build/$(1)/$(call view_stage,$(1)).odb
+	$(call layout_env,$(1)) VIEW_STAGE=$(call view_stage,$(1)) \
+		$(call run_layout,flow/common/abstract.tcl,build/$(1)/abstract.log)
 endef
 
 define partition_timing_view
 $(call stage_stamp,$(1),view_$(2),$(call view_inputs,$(1)))
 
-build/$(1)/$(1)_$(2).lib: build/$(1)/view_$(2).sha256 build/$(1)/3_place.odb
-	$(call layout_env,$(1)) CORNER=$(2) $(call run_layout,flow/common/timing_view.tcl,build/$(1)/view_$(2).log)
+build/$(1)/$(1)_$(2).lib: build/$(1)/view_$(2).sha256 build/$(1)/$(call view_stage,$(1)).odb \
+		$(if $(filter $(1),$(PARTITIONS)),,$(call corner_views,$(2)))
+	$(call layout_env,$(1)) CORNER=$(2) VIEW_STAGE=$(call view_stage,$(1)) \
+		$(if $(filter $(1),$(PARTITIONS)),,PARTITION_LIBS='$(addprefix $(CURDIR)/,$(call corner_views,$(2)))') \
+		$(call run_layout,flow/common/timing_view.tcl,build/$(1)/view_$(2).log)
 
 views-$(1): build/$(1)/$(1)_$(2).lib
 endef
 
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract,$(partition))))
-$(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),\
-	$(eval $(call partition_timing_view,$(partition),$(corner)))))
+corner_views = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition)_$(1).lib)
+VIEW_LEVELS = $(PARTITIONS) shuffle_engine
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call partition_abstract,$(level))))
+$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call partition_timing_view,$(level),$(corner)))))
 
 views: $(foreach partition,$(PARTITIONS),views-$(partition) build/$(partition)/$(partition).lef)
 
-layout: $(foreach level,$(LAYOUT_LEVELS),place-$(level)) views
+layout: $(foreach level,$(LAYOUT_LEVELS),place-$(level)) $(foreach level,$(ROUTED_LEVELS),route-$(level)) views
 
 check-floorplan: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level))
 
@@ -114,29 +130,37 @@ test-check-floorplan: build/compute_tile/3_place.odb
 .PHONY: views $(addprefix views-,$(PARTITIONS)) layout check-floorplan test-check-floorplan
 
 # Clock tree and routing, on the levels that have them so far
-# Both stages time the slow and fast corners in one session. They restart from the placed
-# database and stay out of the layout target until a level routes within CI's time.
-ROUTED_LEVELS = compute_tile
+# Both stages time the slow and fast corners in one session and restart from the placed database.
 
 corner_setup_scripts = flow/common/corners.tcl flow/common/procs.tcl flow/$(1)/settings.tcl \
 	flow/common/clock.tcl flow/common/stage_report.tcl flow/common/ports.tcl flow/common/hold.tcl \
-	flow/common/timing.tcl constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
-cts_inputs = $(call corner_setup_scripts,$(1)) flow/$(1)/cts.tcl flow/common/draw.tcl
-route_inputs = $(call corner_setup_scripts,$(1)) flow/$(1)/route.tcl flow/common/draw.tcl flow/common/stream_gds.py
+	flow/common/timing.tcl flow/common/threshold.tcl constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+# The partitions share their tree and routing scripts, and the top has its own.
+cts_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_cts.tcl,flow/$(1)/cts.tcl)
+route_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_route.tcl,flow/$(1)/route.tcl)
+top_stage_scripts = $(if $(filter $(1),$(PARTITIONS)),,flow/$(1)/clock_spokes.tcl flow/$(1)/repair.tcl)
+cts_inputs = $(call corner_setup_scripts,$(1)) $(call cts_script,$(1)) $(call top_stage_scripts,$(1)) flow/common/draw.tcl
+route_inputs = $(call corner_setup_scripts,$(1)) $(call route_script,$(1)) $(call top_stage_scripts,$(1)) \
+	flow/common/draw.tcl flow/common/stream_gds.py
+
+# GDS of a routed level, with the partitions' GDS placed in it at the top by their abstracts
+# $(call stream_gds,LEVEL,PARTITION_GDS,PARTITION_LEFS)
+stream_gds = klayout -zz -r flow/common/stream_gds.py -rd design=build/$(1)/final.def -rd output=build/$(1)/final.gds \
+	-rd platform=$(PLATFORM_DIR) $(if $(2),-rd partitions='$(2)' -rd partition_lefs='$(3)') \
+	> build/$(1)/final_gds.log 2>&1 || { tail -n 30 build/$(1)/final_gds.log; exit 1; }
 
 define routed_level
 $(call stage_stamp,$(1),4_cts,$(call cts_inputs,$(1)))
 $(call stage_stamp,$(1),5_route,$(call route_inputs,$(1)))
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.sha256 build/$(1)/3_place.odb
-	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/cts.tcl,build/$(1)/4_cts.log)
+	$(call layout_env,$(1)) $(call run_layout,$(call cts_script,$(1)),build/$(1)/4_cts.log)
 	$(call draw,$(1),4_cts)
 
 build/$(1)/final.odb: build/$(1)/5_route.sha256 build/$(1)/4_cts.odb
-	$(call layout_env,$(1)) $(call run_layout,flow/$(1)/route.tcl,build/$(1)/5_route.log)
+	$(call layout_env,$(1)) $(call run_layout,$(call route_script,$(1)),build/$(1)/5_route.log)
 	$(call draw,$(1),5_route)
-	klayout -zz -r flow/common/stream_gds.py -rd design=build/$(1)/final.def -rd output=build/$(1)/final.gds \
-		-rd platform=$(PLATFORM_DIR) > build/$(1)/final_gds.log 2>&1 || { tail -n 30 build/$(1)/final_gds.log; exit 1; }
+	$(if $(filter $(1),$(PARTITIONS)),$(call stream_gds,$(1)))
 
 cts-$(1): build/$(1)/4_cts.odb
 route-$(1): build/$(1)/final.odb
@@ -144,3 +168,11 @@ route-$(1): build/$(1)/final.odb
 .PHONY: cts-$(1) route-$(1)
 endef
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_level,$(level))))
+
+# The top's GDS waits for the partitions' GDS, which their routing stages write.
+partition_gds = $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds)
+
+build/shuffle_engine/final.gds: build/shuffle_engine/final.odb $(partition_gds) $(partition_lefs) flow/common/stream_gds.py
+	$(call stream_gds,shuffle_engine,$(partition_gds),$(partition_lefs))
+
+route-shuffle_engine: build/shuffle_engine/final.gds

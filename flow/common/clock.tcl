@@ -184,7 +184,14 @@ proc nearest_inst {insts place} {
 # so the tree's nets take only one more input. Of the tree buffers nearest
 # the pin at each level, and of the candidate cells, we keep the pair that
 # brings the pin nearest its targets.
-proc hang_macro_clocks {macro_iterms root_net targets candidates} {
+#
+# A pin far from every tree buffer of an early enough level stays late that
+# way, since its 25 fF load at the end of a long wire is slow. If one buffer
+# leaves the pin more than repeat_gap from its targets, summed over the
+# corners, a repeater next to the pin takes the pin's load, and the buffer
+# beside the tree drives only the wire to it. The pair is kept if it comes
+# nearer the targets.
+proc hang_macro_clocks {macro_iterms root_net targets candidates {repeat_gap ""}} {
   set levels [tree_levels $root_net]
   set hung 0
   foreach iterm $macro_iterms {
@@ -196,33 +203,81 @@ proc hang_macro_clocks {macro_iterms root_net targets candidates} {
     [output_iterm $buffer] connect $net
     $iterm connect $net
     $buffer setPlacementStatus PLACED
-    set input [lindex [input_iterms $buffer] 0]
     set pin [list [sta::db_to_sta_pin $iterm]]
 
-    set best_gap ""
-    foreach level $levels {
-      set sibling [nearest_inst $level $pin_place]
-      if {[$input getNet] ne "NULL"} {
+    set stages [list $buffer]
+    lassign [hang_beside_tree $stages $levels $pin_place $pin $targets $candidates] gap sibling
+    if {$repeat_gap ne "" && $gap > $repeat_gap} {
+      set repeater [odb::dbInst_create [block] [master [lindex $candidates 0]] "${name}_repeater"]
+      set near [odb::dbNet_create [block] "${name}_near"]
+      $near setSigType CLOCK
+      [output_iterm $buffer] disconnect
+      [output_iterm $buffer] connect $near
+      [lindex [input_iterms $repeater] 0] connect $near
+      [output_iterm $repeater] connect $net
+      $repeater setLocation {*}$pin_place
+      $repeater setPlacementStatus PLACED
+      set single [list $sibling [[$buffer getMaster] getName]]
+      lassign [hang_beside_tree [list $buffer $repeater] $levels $pin_place $pin $targets $candidates] repeated_gap repeated_sibling
+      if {$repeated_gap < $gap} {
+        set stages [list $buffer $repeater]
+        set gap $repeated_gap
+        set sibling $repeated_sibling
+      } else {
+        [output_iterm $repeater] disconnect
+        [lindex [input_iterms $repeater] 0] disconnect
+        odb::dbInst_destroy $repeater
+        [output_iterm $buffer] disconnect
+        odb::dbNet_destroy $near
+        [output_iterm $buffer] connect $net
+        lassign $single sibling cell
+        set input [lindex [input_iterms $buffer] 0]
         $input disconnect
-      }
-      $input connect [[lindex [input_iterms $sibling] 0] getNet]
-      $buffer setLocation {*}[$sibling getLocation]
-      set gap [size_for_arrival $buffer $pin $targets $candidates]
-      if {$best_gap eq "" || $gap < $best_gap} {
-        set best_gap $gap
-        set best_sibling $sibling
-        set best_cell [[$buffer getMaster] getName]
+        $input connect [[lindex [input_iterms $sibling] 0] getNet]
+        $buffer setLocation {*}[$sibling getLocation]
+        $buffer swapMaster [master $cell]
+        update_parasitics
       }
     }
-    $input disconnect
-    $input connect [[lindex [input_iterms $best_sibling] 0] getNet]
-    $buffer setLocation {*}[$best_sibling getLocation]
-    $buffer swapMaster [master $best_cell]
-    update_parasitics
+
     set offsets [dict map {corner target} $targets {format %+.1f [expr {[clock_arrival [lindex $pin 0] $corner] - $target}]}]
-    puts "Macro clock [plain_name [$iterm getInst]]: $best_cell beside [$best_sibling getName], off its targets by $offsets ps"
+    set cells [lmap stage $stages {[$stage getMaster] getName}]
+    puts "Macro clock [plain_name [$iterm getInst]]: [join $cells { and }] beside [$sibling getName], off its targets by $offsets ps"
     incr hung
   }
+}
+
+# Tries the first of the stages beside the nearest tree buffer of each level,
+# sizes the stages for the pins' targets, and keeps the best of the levels.
+# Returns the pins' distance from their targets and the tree buffer.
+proc hang_beside_tree {stages levels pin_place pins targets candidates} {
+  set buffer [lindex $stages 0]
+  set input [lindex [input_iterms $buffer] 0]
+  set best_gap ""
+  foreach level $levels {
+    set sibling [nearest_inst $level $pin_place]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [[lindex [input_iterms $sibling] 0] getNet]
+    $buffer setLocation {*}[$sibling getLocation]
+    foreach stage [concat [lreverse $stages] [lrange $stages 1 end]] {
+      set gap [size_for_arrival $stage $pins $targets $candidates]
+    }
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best_gap $gap
+      set best_sibling $sibling
+      set best_cells [lmap stage $stages {[$stage getMaster] getName}]
+    }
+  }
+  $input disconnect
+  $input connect [[lindex [input_iterms $best_sibling] 0] getNet]
+  $buffer setLocation {*}[$best_sibling getLocation]
+  foreach stage $stages cell $best_cells {
+    $stage swapMaster [master $cell]
+  }
+  update_parasitics
+  return [list $best_gap $best_sibling]
 }
 
 # Leaf buffers of some register clock pins, each with the pins it drives
@@ -268,19 +323,46 @@ proc resize_clock_buffers {registers register_targets pad_cells macro_leads macr
     if {![string match macro_clock_*_buffer [$buffer getName]]} {
       continue
     }
-    foreach iterm [[[output_iterm $buffer] getNet] getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        set pin [sta::db_to_sta_pin $iterm]
-      }
+    set stages [macro_clock_stages $buffer]
+    set pin [sta::db_to_sta_pin [lindex $stages end]]
+    set stages [lrange $stages 0 end-1]
+    set before [lmap stage $stages {[$stage getMaster] getName}]
+    foreach stage [concat [lreverse $stages] [lrange $stages 1 end]] {
+      set gap [size_for_arrival $stage [list $pin] $macro_targets $macro_cells]
     }
-    set before [[$buffer getMaster] getName]
-    set gap [size_for_arrival $buffer [list $pin] $macro_targets $macro_cells]
-    puts [format "Macro clock %s: %s, off its targets by %.1f ps" [get_full_name $pin] [[$buffer getMaster] getName] $gap]
-    if {[[$buffer getMaster] getName] ne $before} {
-      lappend resized $buffer
+    set after [lmap stage $stages {[$stage getMaster] getName}]
+    puts [format "Macro clock %s: %s, off its targets by %.1f ps" [get_full_name $pin] [join $after { and }] $gap]
+    foreach stage $stages cell $before {
+      if {[[$stage getMaster] getName] ne $cell} {
+        lappend resized $stage
+      }
     }
   }
   return $resized
+}
+
+# The buffer of a macro clock pin, its repeater if it has one, and last the
+# macro's clock pin
+proc macro_clock_stages {buffer} {
+  set stages [list $buffer]
+  set stage $buffer
+  while {1} {
+    set loads {}
+    foreach iterm [[[output_iterm $stage] getNet] getITerms] {
+      if {[$iterm getInst] ne $stage} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "[$stage getName] drives [llength $loads] pins, not one"
+    }
+    set load [lindex $loads 0]
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return [concat $stages [list $load]]
+    }
+    set stage [$load getInst]
+    lappend stages $stage
+  }
 }
 
 proc macro_clock_iterms {net} {

@@ -18,9 +18,17 @@ foreach macro {fakeram_256x128 fakeram7_64x256} {
 }
 
 # Cell views by corner
-# The fakerams have a single typical view, which both corners read.
+# The fakerams have a single typical view, which both corners read. At the
+# top, each corner also reads the partitions' views of that corner.
 define_corners slow fast
 source $platform_dir/liberty_suppressions.tcl
+set partition_views [dict create]
+foreach {corner views_variable} {slow PARTITION_LIBS fast PARTITION_FAST_LIBS} {
+  dict set partition_views $corner [expr {[info exists ::env($views_variable)] ? [string trim $::env($views_variable)] : ""}]
+}
+if {[llength [dict get $partition_views slow]] != [llength [dict get $partition_views fast]]} {
+  error "partition views: [llength [dict get $partition_views slow]] at slow, [llength [dict get $partition_views fast]] at fast"
+}
 foreach {corner process} {slow SS fast FF} {
   foreach vt {RVT LVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -30,6 +38,9 @@ foreach {corner process} {slow SS fast FF} {
   }
   foreach macro {fakeram_256x128 fakeram7_64x256} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+  foreach partition_lib [dict get $partition_views $corner] {
+    read_liberty -corner $corner $partition_lib
   }
 }
 

@@ -46,9 +46,11 @@ proc size_for_setup {inst port cells} {
 # cells in front of its driver, so that the driver still drives the port
 # load: a delay cell that drove the 10 fF load itself would lose two to
 # three times its hold gain in setup at SS. Of the candidate chains of delay
-# cells that leave the setup margin, each port keeps the one that gains the
-# most hold. Setup at SS is the tile's own, while the top can still add
-# delay on its side of a hop that misses hold.
+# cells that leave the setup margin, each port keeps the one that meets the
+# hold margin with the most setup left, since setup at SS shrinks again on
+# the routed wires, or else the one that gains the most hold. Setup at SS is
+# the partition's own, while the top can still add delay on its side of a
+# hop that misses hold.
 proc repair_output_hold {setup_margin hold_margin candidates} {
   set registers [dict create]
   foreach pair [port_registers] {
@@ -78,20 +80,7 @@ proc repair_output_hold {setup_margin hold_margin candidates} {
     set driver_inst [sta::sta_to_db_inst [$driver instance]]
     size_for_setup $driver_inst $port [slvt_drives $driver_inst {2 3 4 5}]
 
-    set best_chain ""
-    set best_hold [get_property $port slack_min]
-    foreach chain $candidates {
-      set delays [insert_delay_chain $inputs $chain output_hold]
-      set setup [get_property $port slack_max]
-      set hold [get_property $port slack_min]
-      foreach delay $delays {
-        take_out_buffer $delay
-      }
-      if {$setup >= $setup_margin && $hold > $best_hold} {
-        set best_chain $chain
-        set best_hold $hold
-      }
-    }
+    set best_chain [choose_delay_chain $port $inputs $setup_margin $hold_margin $candidates]
     if {$best_chain ne ""} {
       insert_delay_chain $inputs $best_chain hold_output
       incr repaired
@@ -100,33 +89,86 @@ proc repair_output_hold {setup_margin hold_margin candidates} {
   puts "Output hold: $repaired of $missed ports under the margin took a delay cell"
 }
 
+# Of the candidate chains, the one that meets the hold margin at the object
+# with the most setup left, or else the one that gains the most hold, each
+# with the setup margin kept. The chain goes in front of the given pins.
+proc choose_delay_chain {object pins setup_margin hold_margin candidates} {
+  set best_chain ""
+  set best_hold [get_property $object slack_min]
+  set best_setup ""
+  foreach chain $candidates {
+    set delays [insert_delay_chain $pins $chain hold_trial]
+    set setup [get_property $object slack_max]
+    set hold [get_property $object slack_min]
+    foreach delay $delays {
+      take_out_buffer $delay
+    }
+    if {$setup < $setup_margin} {
+      continue
+    }
+    if {$hold >= $hold_margin} {
+      if {$best_setup eq "" || $best_hold < $hold_margin || $setup > $best_setup} {
+        set best_chain $chain
+        set best_hold $hold
+        set best_setup $setup
+      }
+    } elseif {$best_hold < $hold_margin && $hold > $best_hold} {
+      set best_chain $chain
+      set best_hold $hold
+      set best_setup $setup
+    }
+  }
+  return $best_chain
+}
+
 # Setup and then hold at both corners, with the HB delay cells freed for the
 # hold repair alone. Scan shift paths get their hold here too: we lift the
 # case on scan_en for the repair, since the shift mode clocks them on the
 # same tree, and hold the scan inputs to the shift constraints' earliest
-# arrival, at the mean rather than 50 ps after it. The output hops are left
+# arrival, at the mean rather than 50 ps after it, or earlier where the
+# constraints give the scan inputs a budget of their own (scan_input_min).
+# The output hops are left
 # out of the stock hold repair, which would put its delay cells on the port
 # itself, and are repaired on their own. Their delay cells are barred from
-# later repairs, which would take them out for setup. The functional
-# constraints' names (core_outside, input_min) come from the SDC.
+# later repairs, which would take them out for setup, and so are their nets,
+# into which the stock hold repair would otherwise put cells of its own. The
+# functional constraints' names (core_outside, input_min) come from the SDC.
 proc repair_setup_and_hold {margin} {
   repair_timing -setup -setup_margin $margin
-
-  set hold_cells [get_lib_cells */HB*]
-  unset_dont_use $hold_cells
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}$::core_outside -min 0 [get_ports scan_in*]
-  set_false_path -hold -to [all_outputs]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 10
-  unset_path_exceptions -hold -to [all_outputs]
-  set_input_delay {*}$::core_outside -min $::input_min [get_ports scan_in*]
-  set_case_analysis 0 [get_ports scan_en]
 
   set chains {}
   foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
     lappend chains [list ${cell}_ASAP7_75t_SL] [list BUFx2_ASAP7_75t_SL ${cell}_ASAP7_75t_SL]
   }
+
+  set hold_cells [get_lib_cells */HB*]
+  unset_dont_use $hold_cells
+  unset_case_analysis [get_ports scan_en]
+  set scan_input_min [expr {[info exists ::scan_input_min] ? $::scan_input_min : $::input_min}]
+  set_input_delay {*}$::core_outside -min [expr {min(0, $scan_input_min)}] [get_ports scan_in*]
+  set_false_path -hold -to [all_outputs]
+  # The stock repair stops on a delay chain under dont_touch where it would
+  # put a cell in front of it, so the chains and their nets are free while it
+  # runs. The end of this procedure bars them again.
+  set chain_cells [get_cells -quiet hold_output*]
+  if {[llength $chain_cells] > 0} {
+    unset_dont_touch $chain_cells
+    unset_dont_touch [get_nets -of_objects [get_pins -of_objects $chain_cells]]
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 10
+  unset_path_exceptions -hold -to [all_outputs]
+  set_input_delay {*}$::core_outside -min $scan_input_min [get_ports scan_in*]
+  set_case_analysis 0 [get_ports scan_en]
+
+  set chain_cells [get_cells -quiet hold_output*]
+  if {[llength $chain_cells] > 0} {
+    unset_dont_touch [get_nets -of_objects [get_pins -of_objects $chain_cells]]
+  }
   repair_output_hold $margin $margin $chains
-  set_dont_touch [get_cells -quiet hold_output*]
+  set chain_cells [get_cells -quiet hold_output*]
+  set_dont_touch $chain_cells
+  if {[llength $chain_cells] > 0} {
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $chain_cells]]
+  }
   set_dont_use $hold_cells
 }

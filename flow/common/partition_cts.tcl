@@ -1,4 +1,4 @@
-# Compute tile clock tree, post-tree timing and hold repair
+# Partition clock tree, post-tree timing and hold repair
 source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/stage_report.tcl
@@ -27,24 +27,34 @@ foreach iterm $sram_clock_iterms {
 }
 
 # Register tree
-# LVT buffers give an insertion a little under the 250 ps budget, which the
-# root pad below makes up. The skew bound keeps the builder from spending
-# skew on data paths beyond the +/-25 ps window.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -max_skew 25
+# The buffers give an insertion a little under the partition's budget, which
+# the root pad below makes up. They are LVT unless the level's settings list
+# others, and a level may also bound the registers of a leaf. The skew bound
+# keeps the builder from spending skew on data paths beyond the +/-25 ps
+# window.
+if {![info exists clock_tree_buffers]} {
+  set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+}
+set tree_options {}
+if {[info exists clock_leaf_sinks]} {
+  lappend tree_options -sink_clustering_size $clock_leaf_sinks
+}
+clock_tree_synthesis -buf_list $clock_tree_buffers -max_skew 25 {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clock branch
 # SRAM clock pins lead the registers by 45 ps at SS and 27 ps at FF, which
-# covers part of their 50 ps input hold.
+# covers part of their 50 ps input hold. A pin that one buffer leaves more
+# than 30 ps from these targets, summed over both corners, is tried with a
+# repeater next to it.
 set registers [register_clock_pins core_clk]
 set sram_targets [dict create slow [expr {[mean_arrival $registers slow] - 45.0}] \
   fast [expr {[mean_arrival $registers fast] - 27.0}]]
 set sram_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L}
-hang_macro_clocks $sram_clock_iterms [[[block] findBTerm core_clk] getNet] $sram_targets $sram_buffers
+hang_macro_clocks $sram_clock_iterms [[[block] findBTerm core_clk] getNet] $sram_targets $sram_buffers 30.0
 
 # Port registers
 # The hop budgets count from the mean register arrival at each corner. A
@@ -69,10 +79,11 @@ foreach vt {R L SL} {
 center_registers $port_register_pins $register_means $leaf_cells
 
 # Root pad
-# Registers sit at 470 ps from the top's core_clk port at SS, the 220 ps of
-# source latency included. The pad stands ahead of the SRAM branch too.
+# Registers sit at 470 ps from the top's core_clk port at SS, the source
+# latency of the partition's clock pin included. The pad stands ahead of the
+# SRAM branch too.
 set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-pad_clock_root core_clk $registers {slow 470.0} $pad_cells
+pad_clock_root core_clk $registers [list slow $register_arrival] $pad_cells
 
 detailed_placement
 estimate_parasitics -placement

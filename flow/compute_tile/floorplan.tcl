@@ -28,7 +28,7 @@ set weight_height [microns [[master $weight_master] getHeight]]
 set y $core_bottom
 foreach inst $weight_macros {
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation [dict get $macro_orients $weight_master]
-  set y [expr {$y + $weight_height}]
+  set y [expr {$y + $weight_height + $weight_stack_gap}]
 }
 
 # Line buffers

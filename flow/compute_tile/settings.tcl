@@ -11,6 +11,9 @@ set weight_master fakeram7_64x256
 # Weight stack from the south: depthwise, second and first pointwise
 set weight_stack_order {{*g_memory\[1\]*} {*g_memory\[2\]*} {*g_memory\[0\]*}}
 set weight_channel 14.0
+# Two rows between stacked weight macros, since the router left M4 spacing faults at their
+# abutting pin corners
+set weight_stack_gap 0.54
 set line_buffer_master fakeram_256x128
 set line_buffer_gutter 10.0
 set pin_keepout 1.0
@@ -46,3 +49,7 @@ set port_register_fill 0.4
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.70
+
+# Clock tree
+# Registers at their budgeted arrival from the top's core_clk port at SS
+set register_arrival 470.0

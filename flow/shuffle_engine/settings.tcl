@@ -44,3 +44,19 @@ set port_register_fill 0.4
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+
+# Clock tree
+# Arrivals from the core_clk port at SS: the partitions' clock pins, and the
+# top's own registers at the same 470 ps as the partitions' registers
+set tile_pin_arrival 220.0
+set stream_pin_arrival 290.0
+set register_arrival 470.0
+# The hub's registers have a spoke of their own and stand 8 ps before the
+# other stations, inside the +/-25 ps window. The hold repair on the global
+# routes put delay cells on some 400 hub inputs with the hub at 470 ps, and
+# on some 240 tile inputs behind the hub with it at 455 ps. At 462 ps both
+# directions of the hub hop kept 12 ps of hold or more at FF.
+set hub_register_arrival 462.0
+set trunk_stages 4
+set stream_spoke_stages 2
+set gate_spoke_stages 2

@@ -12,15 +12,31 @@ source $platform_dir/openRoad/make_tracks.tcl
 lassign [core_box] core_left core_bottom core_right core_top
 
 # Bypass memories
-# We stack them flush with the north edge, which leaves a strip under them for
-# the logic of the stream ports.
+# We stack them at the north edge, which leaves a strip under them for the
+# logic of the stream ports. Stacked macros stand at least the stated rows
+# apart, rounded up to whole M4 tracks. The placer moves a macro onto the
+# tracks of its pins, so a stack that it lifts past the core is placed again
+# that many tracks lower.
 set macro_width [microns [[master $bypass_master] getWidth]]
 set macro_height [microns [[master $bypass_master] getHeight]]
 set column_width [expr {($core_right - $core_left - 2 * $macro_width) / 2}]
 if {$column_width < $logic_column_min} {
   error "logic columns of $column_width um, less than $logic_column_min"
 }
-puts [format "Logic columns %.2f um" $column_width]
+
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set track_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set stack_gap [microns [expr {(($bypass_stack_rows * $row_height + $track_pitch - 1) / $track_pitch) * $track_pitch}]]
+set stack_height [expr {4 * $macro_height + 3 * $stack_gap}]
+
+proc place_stack {stack x y} {
+  global macro_height stack_gap macro_orients bypass_master
+  foreach inst $stack {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $macro_orients $bypass_master]
+    set y [expr {$y + $macro_height + $stack_gap}]
+  }
+}
 
 set stacked {}
 set x $core_left
@@ -34,17 +50,22 @@ foreach pattern $stack_patterns {
   if {[llength $stack] != 4} {
     error "expected four $bypass_master macros matching $pattern, found [llength $stack]"
   }
-  set y [expr {$core_top - 4 * $macro_height}]
-  foreach inst $stack {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $macro_orients $bypass_master]
-    set y [expr {$y + $macro_height}]
+
+  set y [expr {$core_top - $stack_height}]
+  place_stack $stack $x $y
+  set rise [expr {[[[lindex $stack end] getBBox] yMax] - [dbu $core_top]}]
+  if {$rise > 0} {
+    set y [expr {$y - [microns [expr {(($rise + $track_pitch - 1) / $track_pitch) * $track_pitch}]]}]
+    place_stack $stack $x $y
   }
+
   set stacked [concat $stacked $stack]
   set x [expr {$x + $macro_width + $column_width}]
 }
 if {[llength $stacked] != [llength [instances_of $bypass_master]]} {
   error "[llength [instances_of $bypass_master]] $bypass_master macros, [llength $stacked] stacked"
 }
+puts [format "Logic columns %.2f um, stack gaps %.3f um" $column_width $stack_gap]
 
 # Macro keep-outs
 foreach inst $stacked {

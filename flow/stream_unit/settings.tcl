@@ -13,7 +13,13 @@ set logic_column_min 14.0
 set pin_keepout 1.0
 set macro_row_halo 0.54
 set macro_gutters [dict create $bypass_master $logic_column_min]
-set macro_orients [dict create $bypass_master MY]
+# Pins east and clock pin at the south end, next to the logic of the column. Faced MY, the clock
+# pins of the north macros lay 50 um north of the last logic and came 73 to 77 ps after their
+# targets at SS.
+set macro_orients [dict create $bypass_master R180]
+# At least two rows between stacked macros, since the router leaves M4 spacing faults where the
+# pins at the end of one macro abut the obstruction of the next
+set bypass_stack_rows 2
 
 # Pins
 set pin_layers {left M4 right M4 bottom M5 top M5}
@@ -46,3 +52,13 @@ set port_register_fill 0.4
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.70
+
+# Clock tree
+# Registers at their budgeted arrival from the top's core_clk port at SS
+set register_arrival 470.0
+# A tree of LVT buffers reached the registers 25 ps after that budget. SLVT buffers with leaves of
+# up to 64 registers bring it under the budget. Given BUFx4, the builder drove the registers of
+# some placements from 573 BUFx4 leaves and came 10 ps later.
+set clock_tree_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+  BUFx24_ASAP7_75t_SL}
+set clock_leaf_sinks 64

@@ -1,0 +1,26 @@
+# Setup and hold repair of the top
+
+# Setup first, then hold at both corners with the HB delay cells freed for
+# the hold repair alone. Scan shift paths get their hold here too: we lift
+# the case on scan_en for the repair, since the shift mode clocks them on
+# the same tree.
+#
+# The stream inputs that come straight from the ports are left out of the
+# hold repair, and their hold stays in the reports. The stream unit repairs
+# it inside, by its hold budget of -30 ps on those pins. Repaired here, with
+# a budget of 50 ps on the stream unit's side, they took the hold cells to
+# 13% of the cell area, failed setup at SS, and overflowed the routing of the
+# eight rows under the stream unit.
+proc repair_setup_and_hold {margin} {
+  repair_timing -setup -setup_margin $margin
+
+  set hold_cells [get_lib_cells */HB*]
+  set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_tready}]
+  unset_dont_use $hold_cells
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -from $stream_inputs
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  unset_path_exceptions -hold -from $stream_inputs
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $hold_cells
+}
