@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-.PHONY: all synth lint bench mutants early prove signoff ci check-designs check-placed check-routed test-checks FORCE
+.PHONY: all synth lint bench mutants early prove signoff handoff ci ci-layout check-designs check-placed check-routed test-checks FORCE
 
 all: synth
 
@@ -94,9 +94,9 @@ bench:
 	python3 scripts/require_pass.py build/signoff-bench/report.json lock design bench
 
 mutants:
-	$(SIGNOFF) run signoff/shuffle_engine.toml --only lock,design,bench,mutants -j $(TOOL_THREADS) \
+	$(SIGNOFF) run signoff/shuffle_engine.toml --only lock,design,bench,coverage,mutants -j $(TOOL_THREADS) \
 		--out build/signoff-mutants
-	python3 scripts/require_pass.py build/signoff-mutants/report.json lock design bench mutants --open-ok mutants
+	python3 scripts/require_pass.py build/signoff-mutants/report.json lock design bench coverage mutants
 
 # Constraints on the synthesized netlists
 early: $(addprefix early-,$(LEVELS))
@@ -118,14 +118,37 @@ prove: $(addprefix prove-,$(LEVELS))
 prove-%: $$(NETLIST_$$*) $$(call last_netlist,$$*)
 	$(call prove_netlist,$*,$(SYNTH_DIR)/$*,$(RTL_$*),$(BLACKBOXES_$*),$(PROOF_LIBERTY),$(RESETS_$*),$(call last_netlist,$*))
 
-# Whole sign-off, partitions before the top
+# Whole sign-off, partitions before the top, then the project's own checks across the hierarchy
+# on the sign-off command's netlists and parasitics. RECORD=1 renews runs/signoff.csv.
 signoff: $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory check-hierarchy FINAL_FROM=signoff
+	$(MAKE) --no-print-directory check-scan check-exchange check-xprop
 
 signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS))
 
 # Each level is judged on its routed layout. The top's levels check reads the partitions' reports.
 signoff-%: build/%/final.odb
-	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --out build/signoff-$*
+	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --out build/signoff-$* $(if $(RECORD),--record)
+
+# Hand-off views of every level, with the pin orders and the flat clock report
+HANDOFF_DIR := build/handoff
+FLAT_CLOCK_REPORTS = $(foreach corner,slow fast,build/own_checks/hierarchy/flat/shuffle_engine/func_$(corner)/clocks.txt)
+
+handoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/$(level).lef \
+		$(foreach corner,slow typical fast,build/$(level)/$(level)_$(corner).lib)) $(FLAT_CLOCK_REPORTS)
+	rm -rf $(HANDOFF_DIR)
+	for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF_DIR)/$$level; \
+		cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+		cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+		cp build/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+		cp build/$$level/$$level.lef build/$$level/$${level}_*.lib constraints/$${level}_*.sdc $(HANDOFF_DIR)/$$level/; \
+		python3 scripts/pin_order.py build/$$level/$$level.lef > $(HANDOFF_DIR)/$$level/$$level.pins; \
+	done
+	for corner in slow fast; do \
+		cp build/own_checks/hierarchy/flat/shuffle_engine/func_$$corner/clocks.txt $(HANDOFF_DIR)/clock_insertion_$$corner.txt; \
+	done
+	cp doc/budgets.rst $(HANDOFF_DIR)/
 
 # Placed slack and electrical limits, against the pending list
 check-placed: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
@@ -251,12 +274,20 @@ test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PAR
 		--lef $(NETLIST_LEFS) > $(OWN_DIR)/tests/two_stations.out 2> $(OWN_DIR)/tests/exchange.err
 	grep -q "pair 0 to 2: 7 edges, over the limit of 6" $(OWN_DIR)/tests/exchange.err
 
-# Continuous integration, one step after another
-CI_STEPS ?= designs=check-designs bench=bench mutants=mutants synthesis=synth layout=layout \
-	placed=check-placed routed=check-routed early=early own-checks=test-checks xprop=check-xprop scan=check-scan \
-	exchange=check-exchange floorplan=check-floorplan floorplan-test=test-check-floorplan equivalence=prove
+# Continuous integration
+# Steps marked + run beside the steps after them: the mutants beside the layout, and the early
+# sign-off checks and proofs beside the project's own checks. The two partitions are laid out side
+# by side, at 4 threads each.
+CI_STEPS ?= designs=check-designs +function=mutants synthesis=synth layout=ci-layout \
+	placed=check-placed routed=check-routed +early=early +equivalence=prove own-checks=test-checks \
+	xprop=check-xprop scan=check-scan exchange=check-exchange hierarchy=check-hierarchy \
+	hierarchy-tests=test-hierarchy-checks floorplan=check-floorplan floorplan-test=test-check-floorplan
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 2 layout
 
 ci:
 	scripts/run_steps $(CI_STEPS)
 
 -include flow/flow.mk
+include scripts/checks.mk
