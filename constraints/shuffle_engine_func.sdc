@@ -61,8 +61,9 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports irq]
 set_output_delay {*}$core_outside -max 370 [get_ports cfg_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports cfg_phase]
 
-# Scan chains carry no function here and take the stream budgets
-set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
+# Scan chains carry no function here. Their inputs reach a partition's pin with no station of the
+# top between, and the partitions take 500 ps of the cycle, so the tester gets 300 ps.
+set_input_delay {*}$core_outside -max 300 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 370 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

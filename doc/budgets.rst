@@ -11,7 +11,10 @@ registers from the same edge.
 A partition output must reach its pin within 180 ps of the mean arrival, which is an output
 delay of 741 - 180 = 561 ps, and an input reaches the pin at most 500 ps after the mean. The top's
 wires and its link station take the rest of the 741 ps period. For hold, the earliest arrival the
-top can give at an input is about 50 ps after the mean at FF. An output must hold until 25 ps after
+top can give at an input from one of its stations is about 50 ps after the mean at FF. The input
+stream, ``m_axis_tready`` and the stream unit's scan inputs come straight from the top's ports,
+whose earliest arrival is the top's mean, so the stream unit repairs their hold, by budgets taken
+from flat timing (see Rebudgeting). An output must hold until 25 ps after
 the mean. The top's station register is clocked up to 25 ps after the mean and needs up to 20 ps
 of hold at its D pin, so the top's wire and the delay cells in front of the station give the other
 20 ps. Uncertainty (22 ps setup, 10 ps hold) and the 5% derates come on top of these figures.
@@ -29,14 +32,16 @@ Partition        Port group                                      Dir   Setup bud
 ``compute_tile`` ``exchange_in_*``                               in    500 ps         50 ps
 ``compute_tile`` ``exchange_out_*``                              out   180 ps         25 ps
 ``compute_tile`` ``result_*``                                    out   180 ps         25 ps
-``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    500 ps         50 ps
-                 ``_tuser``, ``m_axis_tready``
+``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    460 ps         -15 ps
+                 ``_tuser``
+``stream_unit``  ``m_axis_tready``                               in    500 ps         0 ps
 ``stream_unit``  ``s_axis_tready``, ``m_axis_*``                 out   180 ps         25 ps
 ``stream_unit``  ``feed0_*`` to ``feed3_*``                      out   180 ps         25 ps
 ``stream_unit``  ``result0_*`` to ``result3_*``                  in    500 ps         50 ps
 ``stream_unit``  ``rst_n``, ``cfg_*``                            in    500 ps         50 ps
 ``stream_unit``  ``status_*``                                    out   180 ps         25 ps
-both             ``scan_in`` (func)                              in    500 ps         50 ps
+``compute_tile`` ``scan_in`` (func)                              in    500 ps         50 ps
+``stream_unit``  ``scan_in`` (func)                              in    500 ps         10 ps
 both             ``scan_out`` (func)                             out   180 ps         25 ps
 both             ``scan_in``, ``scan_en``, ``test_mode`` (shift) in    2,000 ps       0 ps
 both             ``scan_out`` (shift)                            out   2,000 ps       0 ps
@@ -74,7 +79,7 @@ configuration adds the two cases that they leave open, so that no port is left u
 =================================================== ===== ========= ===============
 Ports                                               Mode  Clock     Budget in, out
 =================================================== ===== ========= ===============
-``scan_in``, ``scan_out``                           func  core_clk  400 ps, 370 ps
+``scan_in``, ``scan_out``                           func  core_clk  300 ps, 370 ps
 ``s_axis_*``, ``m_axis_*``, ``cfg_phase``           shift core_clk  2,000 ps
 ``s_axil_*``, ``irq``                               shift cfg_clk   2,000 ps
 =================================================== ===== ========= ===============
@@ -96,8 +101,50 @@ Output hold budget  Before            Now
 Top, at the station 0 ps              20 ps
 =================== ================= =================
 
-Once flat timing of the placed levels exists, the hop can be split by measured figures. The
-numbers stand in the SDCs of both modes (``input_max``, ``input_min``, ``output_max``,
+Flat timing of the routed levels (run record "Routed top, flat timing across the hierarchy and
+the first rebudget") measured the hops and clock arrivals below. Every output meets its budgets.
+The station-fed inputs reach their pins earlier than the 50 ps hold budget at FF, while flat hold
+on those hops still meets, because the partitions' repairs left margin. Their next budgets are
+the measured figures less about 6 ps, and each partition is closed again on them.
+
+========================================== ============ ================== =============
+Input hold at FF, after the mean           Budget       Measured (worst)   Next budget
+========================================== ============ ================== =============
+``compute_tile`` ``exchange_in_*``         50 ps        36.4 ps            30 ps
+``compute_tile`` ``feed_*``, ``rst_n``     50 ps        47.3 ps            40 ps
+``compute_tile`` ``scan_in`` (func)        50 ps        42.4 ps            35 ps
+``stream_unit`` ``result0_*`` to ``3_*``   50 ps        26.9 ps            20 ps
+``stream_unit`` input stream               -15 ps       -15.2 ps           -15 ps, with
+                                                                           the clock fix
+========================================== ============ ================== =============
+
+The clock latencies measured flat, from the top's ``core_clk`` port, mean of early and late:
+
+=============================== ================ =================== ===================
+Sinks                           Budget at SS     Measured at SS      Measured at FF
+=============================== ================ =================== ===================
+``compute_tile`` clock pins     220 ps           216.1 to 218.3 ps   136.5 to 138.7 ps
+``stream_unit`` clock pin       290 ps           296.1 ps            194.2 ps
+tile registers                  470 +/- 25 ps    461.0 to 478.8 ps   278.0 to 295.8 ps
+stream unit registers           470 +/- 25 ps    457.1 to 474.0 ps   303.0 to 318.5 ps
+top registers                   470 +/- 25 ps    457.1 to 475.9 ps   266.8 to 285.9 ps
+SRAM clock pins                 425 +/- 15 ps    417.1 to 432.7 ps   242.8 to 283.2 ps
+``cfg_clk`` registers           470 +/- 40 ps    489.9 to 491.4 ps   297.2 to 298.3 ps
+=============================== ================ =================== ===================
+
+Every level meets its latency budget at SS, which is the only corner that the budget names. At
+FF the top's registers come 37 ps before the stream unit's, because the top's 270 ps of padding
+buffers speed up more from SS to FF than the stream unit's spoke and tree. The input stream's
+paths, which run from the top's ports straight to the stream unit's capture registers, miss hold
+by 10.6 ps on that account. The next clock-latency budget therefore also names FF: every level's
+registers within 15 ps of one another at FF as well as at SS.
+
+The ports that the top's own ports feed straight were rebudgeted from the first flat timing
+(run record "Routed stream unit and its input budgets"): the input stream from 50 ps and 500 ps
+to -15 ps and 460 ps, ``m_axis_tready`` from 50 ps to 0 ps of hold, and the stream unit's scan
+inputs from 50 ps to 10 ps, and the top's functional scan inputs from 400 ps to 300 ps.
+
+The numbers stand in the SDCs of both modes (``input_max``, ``input_min``, ``output_max``,
 ``output_min`` and the two ``set_clock_latency`` lines) and in the ``[[timing.port]]`` entries
 of ``signoff/compute_tile.toml`` and ``signoff/stream_unit.toml``. The two must be changed
 together, and a tighter top budget must be matched by a looser partition budget on the same hop.

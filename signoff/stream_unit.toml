@@ -33,9 +33,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; scan_en is low in operation"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the stream unit has no clock gate, so test mode selects nothing in it; the port stands so that both partitions have the same test ports"
+
+[[allow]]
+what = "unread_input"
+names = ["result1_valid", "result1_start", "result2_valid", "result2_start", "result3_valid", "result3_start"]
+reason = "the four tiles run in lockstep, so the output side takes valid and start of result link 0 for all four links; the other links' valid and start feed only the RTL's checks"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[1]"]
+reason = "the interface specification reserves s_axis_tuser[1]: it is not read"
+
 # Hop budgets, from the mean clock arrival at our registers
 [[timing.port]]
-name = ["rst_n", "s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "s_axis_tuser*", "m_axis_tready", "result*", "cfg_*"]
+name = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "s_axis_tuser*"]
+input_ns = [-0.015, 0.460]
+
+[[timing.port]]
+name = ["m_axis_tready"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["rst_n", "result*", "cfg_*"]
 input_ns = [0.050, 0.500]
 
 [[timing.port]]
@@ -45,7 +68,7 @@ output_ns = [-0.025, 0.561]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.050, 0.500]
+input_ns = [0.010, 0.500]
 
 [[timing.port]]
 name = ["scan_out*"]
