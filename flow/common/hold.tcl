@@ -121,6 +121,38 @@ proc choose_delay_chain {object pins setup_margin hold_margin candidates} {
   return $best_chain
 }
 
+# Where an output port's driver also feeds a short path back to a register,
+# the stock hold repair can put its buffer in front of the port to part the
+# two loads, and that buffer then drives the 10 fF port load. We take such
+# buffers out again: the port takes its own delay chain below, and the short
+# path keeps its hold, since the driver is slower with the port back on it.
+proc take_out_port_buffers {} {
+  set taken 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$bterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match hold* [$inst getName]] || [string match hold_output* [$inst getName]] || ![is_buffer $inst]} {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set input_net [[lindex [input_iterms $inst] 0] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$input_net getITerms] {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    odb::dbNet_destroy $input_net
+    incr taken
+  }
+  puts "Hold buffers taken off output ports: $taken"
+}
+
 # Setup and then hold at both corners, with the HB delay cells freed for the
 # hold repair alone. Scan shift paths get their hold here too: we lift the
 # case on scan_en for the repair, since the shift mode clocks them on the
@@ -157,6 +189,7 @@ proc repair_setup_and_hold {margin} {
   }
   repair_timing -hold -hold_margin $margin -max_buffer_percent 10
   unset_path_exceptions -hold -to [all_outputs]
+  take_out_port_buffers
   set_input_delay {*}$::core_outside -min $scan_input_min [get_ports scan_in*]
   set_case_analysis 0 [get_ports scan_en]
 

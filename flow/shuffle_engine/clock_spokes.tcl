@@ -50,10 +50,11 @@ proc input_net {inst} {
   return [[lindex [input_iterms $inst] 0] getNet]
 }
 
-# A clock buffer at a place in microns, driving a new net of its own name
+# A clock buffer at a place in microns, driving a new net of its name with
+# _net added, since a netlist can't give a cell and a net one name
 proc clock_buffer {name cell input_net place} {
   set buffer [odb::dbInst_create [block] [master $cell] $name]
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
   $net setSigType CLOCK
   [output_iterm $buffer] connect $net
   [lindex [input_iterms $buffer] 0] connect $input_net
