@@ -21,3 +21,18 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 07_tile_clock_tree_and_routing,clock_tree,compute_tile,37805,,7219,4.0,0.0,-14.2,,0,16038.6
 07_tile_clock_tree_and_routing,global_route,compute_tile,38083,,7219,4.1,0.0,-15.5,0,0,16054.5
 07_tile_clock_tree_and_routing,route,compute_tile,38083,,7219,6.4,0.0,-16.5,0,2,16054.7
+09_tile_routed_and_signed_off,placement,compute_tile,37172,,7219,4.6,0.0,21.3,0,0,
+09_tile_routed_and_signed_off,clock_tree,compute_tile,37790,,7219,10.0,0.0,1.6,,0,
+09_tile_routed_and_signed_off,global_route,compute_tile,,,7219,3.8,0.0,0.4,0,0,
+09_tile_routed_and_signed_off,route,compute_tile,38158,,7219,2.5,0.0,1.8,0,0,
+10_stream_unit_routed,placement,stream_unit,39644,,10524,37.6,0.0,-28.0,0,0,6676.6
+10_stream_unit_routed,clock_tree,stream_unit,41270,,10524,-5.1,-7.0,3.2,,0,6708.0
+10_stream_unit_routed,global_route,stream_unit,41943,,10524,-0.3,-0.3,5.3,0,0,6757.5
+10_stream_unit_routed,route,stream_unit,41943,,10524,3.7,0.0,5.1,0,0,6757.6
+11_top_routed_and_flat_timing,placement,shuffle_engine,2687,,903,-4.4,-8.7,-2.6,0,0,753.2
+11_top_routed_and_flat_timing,clock_tree,shuffle_engine,2846,,903,-1.1,-1.1,-23.0,,0,464.2
+11_top_routed_and_flat_timing,global_route,shuffle_engine,3305,,903,19.7,0.0,-36.4,0,0,493.8
+11_top_routed_and_flat_timing,route,shuffle_engine,3306,,903,30.4,0.0,-35.5,0,0,493.5
+11_top_routed_and_flat_timing,clock_tree,compute_tile,37840,,7219,10.0,0.0,1.6,,0,5775.6
+11_top_routed_and_flat_timing,global_route,compute_tile,38033,,7219,12.5,0.0,5.3,0,0,5817.9
+11_top_routed_and_flat_timing,route,compute_tile,38033,,7219,5.8,0.0,3.0,0,0,5817.8
