@@ -218,10 +218,10 @@ congestion. Hold is left to the clock tree stage.
 
 The placed partitions give the top a LEF abstract and a Liberty view at each of the slow, typical
 and fast corners. Each view is written in a session that has only its own corner's cells loaded,
-from the functional constraints without their ``set_driving_cell`` lines. The views count the
-partition's own ideal network latency (250 ps in the tile, 180 ps in the stream unit) once, as the
-clock tree path of the clock pin and inside every arc. The source latency of the constraints is
-not counted, since the top's clock reaches the pin with it. The top reads the slow views.
+from the functional constraints without their ``set_driving_cell`` and source latency lines. A
+routed partition's views are written from its final database on its extracted wires, with the
+tree propagated, so every arc counts the partition's own tree from its clock pin. The top's clock
+tree and routing stages read the slow and fast views at their corners.
 ``make place-<level>`` runs a level, ``make views`` writes the views, ``make layout`` does all of
 it, and ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on each placed DEF.
 
@@ -232,3 +232,19 @@ stated side and layer, every scan flop is on exactly one of the stated number of
 setting, pin or supply wire goes above the layers of the level's limits. ``make
 test-check-floorplan`` moves ``feed_data[0]`` of the placed tile to the west edge and expects the
 two failures in ``tests/cases/check_floorplan/pin_wrong_side.expected``.
+
+Routed levels
+-------------
+
+The pictures are drawn by the flow from each level's routed DEF: the compute tile, the stream
+unit, and the top with the partitions as their abstracts.
+
+.. image:: images/compute_tile_routed.png
+   :width: 300
+
+.. image:: images/stream_unit_routed.png
+   :width: 100
+
+.. image:: images/shuffle_engine_routed.png
+   :width: 400
+

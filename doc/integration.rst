@@ -41,9 +41,26 @@ Software sequence
 Views handed off
 ----------------
 
-The hand-off views are the GDS and LEF abstracts of both partitions, the assembled top GDS, the
-top's LEF and Liberty views at SS, TT and FF, the netlist, SPEF and SDC by mode, the partition
-budget and clock-latency tables and the pin orders. At this stage the flow writes the partitions'
-LEF and Liberty views from their placed databases (``make views``); the routed views, the GDS and
-a hand-off target come with the clock tree and routing stages. The figures in the README name the
-run and commit that made them.
+``make handoff`` gathers the views of every level in ``build/handoff/``, one folder a level:
+
+================================== ==============================================================
+File                               Holds
+================================== ==============================================================
+``LEVEL.gds``                      the routed layout; the top's holds the partitions' layouts at
+                                   their placements (tiles R0, MY, MX, R180; stream unit R0)
+``LEVEL.lef``                      the abstract: outline, pins, and obstructions on every layer
+                                   that the level uses
+``LEVEL_slow.lib``, ``_typical``,  timing views at SS, TT and FF, each written in a session with
+``_fast``                          only that corner's cells loaded, from constraints without
+                                   driving cells
+``LEVEL.v``, ``LEVEL.spef``        the routed netlist and its extracted parasitics
+``LEVEL_func.sdc``, ``_shift.sdc`` the constraints by mode
+``LEVEL.pins``                     the pin order, edge by edge
+================================== ==============================================================
+
+Beside them lie the partition budget and clock-latency tables (the partition budgets document)
+and the flat report of ``core_clk`` and ``cfg_clk`` insertion delay and skew per partition, tile
+placement and SRAM clock pin, at SS and FF (``clock_insertion_slow.txt``, ``_fast.txt``). The
+SRAMs are the kit's fakeram macros, which have a single typical view and no layout, so the GDS
+holds them as empty cells, and the timing figures that rest on them are estimates. The README
+names the run and commit that made the figures.

@@ -249,3 +249,13 @@ Hazards
 * Hold at SRAM inputs and on the hub hops, where tile and station trees meet, must fit in 7% of
   cell area for hold buffers at each level.
 * SLVT at most 25% of cells at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d2dae6d``, the last change to ``rtl/``, which made the RTL checks
+start after the first reset. All runs of the bench together reach 100% of the RTL's lines and
+branches at every level (the sign-off command's coverage check), and the mutants check catches 27
+of 30 and 20 of 20. From here on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit names it.
+
