@@ -165,6 +165,10 @@ build/$(1)/final.odb: build/$(1)/5_route.sha256 build/$(1)/4_cts.odb
 cts-$(1): build/$(1)/4_cts.odb
 route-$(1): build/$(1)/final.odb
 
+# A partition's GDS, its netlist and parasitics come with its final database.
+$(if $(filter $(1),$(PARTITIONS)),build/$(1)/final.gds) build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def: \
+		build/$(1)/final.odb ;
+
 .PHONY: cts-$(1) route-$(1)
 endef
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_level,$(level))))
