@@ -233,9 +233,9 @@ check-exchange: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(
 
 # The project's own checks must fail on these inputs
 test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PARTITION_LEFS)
-	! python3 scripts/check_placed.py compute_tile=tests/cases/placed/negative_slack.rpt 2> $(SYNTH_DIR)/test-checks.err
+	! python3 scripts/check_placed.py --pending /dev/null compute_tile=tests/cases/placed/negative_slack.rpt 2> $(SYNTH_DIR)/test-checks.err
 	grep -q "signoff/pending has no placed_setup_compute_tile" $(SYNTH_DIR)/test-checks.err
-	! python3 scripts/check_routed.py compute_tile=tests/cases/routed/router_faults.rpt 2> $(SYNTH_DIR)/test-checks.err
+	! python3 scripts/check_routed.py --pending /dev/null compute_tile=tests/cases/routed/router_faults.rpt 2> $(SYNTH_DIR)/test-checks.err
 	grep -q "3 router violations, and signoff/pending has no routed_drc_compute_tile" $(SYNTH_DIR)/test-checks.err
 	grep -q "hold WNS at FF -16.5 ps, and signoff/pending has no routed_hold_compute_tile" $(SYNTH_DIR)/test-checks.err
 	! python3 scripts/proof_netlist.py tests/cases/proof_netlist/no_scan_out.v $(SYNTH_DIR)/no_scan_out.v compute_tile \

@@ -82,16 +82,16 @@ check-shares: $(foreach level,$(SHARE_LEVELS),$(call final_def,$(level)))
 	python3 scripts/check_shares.py --lef $(SHARE_LEFS) \
 		--levels $(foreach level,$(SHARE_LEVELS),$(level)=$(call final_def,$(level)))
 
-# Each check must fail on these inputs
+# Each check must fail on these inputs, with no pending row to excuse them
 HIERARCHY_TESTS := $(HIERARCHY_DIR)/tests
 
 test-hierarchy-checks:
 	@mkdir -p $(HIERARCHY_TESTS)
-	! python3 scripts/check_flat_timing.py --group inside_u_tile1 --group ports \
+	! python3 scripts/check_flat_timing.py --pending /dev/null --group inside_u_tile1 --group ports \
 		func_fast=tests/cases/check_flat_timing/hold_miss.txt 2> $(HIERARCHY_TESTS)/flat.err
 	grep -q "hold WNS -12.5 ps in u_tile1_to_top, 3 failing endpoints, and signoff/pending has no flat_hold_func_fast" \
 		$(HIERARCHY_TESTS)/flat.err
-	! python3 scripts/check_flat_timing.py --group inside_u_tile1 --group ports \
+	! python3 scripts/check_flat_timing.py --pending /dev/null --group inside_u_tile1 --group ports \
 		func_slow=tests/cases/check_flat_timing/unannotated.txt 2> $(HIERARCHY_TESTS)/flat.err
 	grep -q "func_slow: 12 drivers without parasitics" $(HIERARCHY_TESTS)/flat.err
 	grep -q "func_slow: no timed path in group inside_u_tile1" $(HIERARCHY_TESTS)/flat.err
@@ -100,7 +100,7 @@ test-hierarchy-checks:
 		FLAT_OUT=$(HIERARCHY_TESTS)/absent PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(call run_layout,scripts/flat_timing.tcl,$(HIERARCHY_TESTS)/absent.log) > /dev/null
 	grep -q "flat timing: cannot read tests/cases/check_flat_timing/absent.v" $(HIERARCHY_TESTS)/absent.log
-	! python3 scripts/check_clocks.py --insertion core_clk=$(CORE_CLK_INSERTION_PS) \
+	! python3 scripts/check_clocks.py --pending /dev/null --insertion core_clk=$(CORE_CLK_INSERTION_PS) \
 		--insertion cfg_clk=$(CFG_CLK_INSERTION_PS) --skew core_clk=$(CORE_CLK_SKEW_PS) \
 		slow=tests/cases/check_clocks/late_sram.txt > /dev/null 2> $(HIERARCHY_TESTS)/clocks.err
 	grep -q "core_clk reaches u_tile2/u_line_buffers.g_buffer\[3\].u_sram.u_macro/clk after 662.0 ps" \
@@ -108,15 +108,15 @@ test-hierarchy-checks:
 	grep -q "slow: core_clk skew 237.0 ps over the hierarchy, over 120 ps, and signoff/pending has no flat_clock_skew_core_clk" \
 		$(HIERARCHY_TESTS)/clocks.err
 	grep -q "1 flop or SRAM clock pins get no clock" $(HIERARCHY_TESTS)/clocks.err
-	! python3 scripts/check_budgets.py --instances u_tile3=compute_tile \
+	! python3 scripts/check_budgets.py --pending /dev/null --instances u_tile3=compute_tile \
 		--corners slow=tests/cases/check_budgets > /dev/null 2> $(HIERARCHY_TESTS)/budgets.err
 	grep -q "u_tile3/feed_data\[7\] at slow: 520.0 ps after the mean, over the 500 ps budget" $(HIERARCHY_TESTS)/budgets.err
 	grep -q "u_tile3/result_valid at slow: 10.0 ps after the mean, under the 25 ps budget" $(HIERARCHY_TESTS)/budgets.err
 	grep -q "no arrival at u_tile3/exchange_in_valid" $(HIERARCHY_TESTS)/budgets.err
-	! python3 scripts/check_shares.py --lef $(SHARE_KIT_LEFS) \
+	! python3 scripts/check_shares.py --pending /dev/null --lef $(SHARE_KIT_LEFS) \
 		--levels stream_unit=tests/cases/check_shares/many_hold_cells.def > /dev/null 2> $(HIERARCHY_TESTS)/shares.err
 	grep -q "stream_unit: hold cells take 25.53% of the cell area, not under 7%" $(HIERARCHY_TESTS)/shares.err
 	grep -q "stream_unit: SLVT is 50.0% of cells, over 25%" $(HIERARCHY_TESTS)/shares.err
-	! python3 scripts/check_shares.py --lef $(SHARE_KIT_LEFS) \
+	! python3 scripts/check_shares.py --pending /dev/null --lef $(SHARE_KIT_LEFS) \
 		--levels stream_unit=tests/cases/check_shares/short_components.def > /dev/null 2> $(HIERARCHY_TESTS)/shares.err
 	grep -q "COMPONENTS gives 9, and 8 were read" $(HIERARCHY_TESTS)/shares.err
