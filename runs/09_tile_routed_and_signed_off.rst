@@ -1,5 +1,5 @@
 Routed compute tile and its first whole sign-off run
-===================================================
+====================================================
 
 This run took the compute tile from synthesis through the shared partition stages,
 ``flow/common/partition_cts.tcl`` and ``flow/common/partition_route.tcl``, with the output hold

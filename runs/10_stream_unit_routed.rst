@@ -1,5 +1,5 @@
 Routed stream unit and its input budgets
-=======================================
+========================================
 
 This run took the stream unit through the shared partition stages. It routes with no router
 violation, no unrouted net and no antenna violation, and meets setup and hold at SS and FF on

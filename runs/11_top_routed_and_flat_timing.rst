@@ -1,5 +1,5 @@
 Routed top, flat timing across the hierarchy and the first rebudget
-==================================================================
+===================================================================
 
 This run took the top through its own clock tree and routing stages
 (``flow/shuffle_engine/cts.tcl`` and ``route.tcl``) against the routed partitions' views, merged

@@ -1,14 +1,41 @@
 name,figure,value
 compute_tile,bench_cycles_per_pixel,8
-compute_tile,cell_area_um2,5833.57
+compute_tile,cell_area_um2,5817.84
 compute_tile,core_area_um2,24788.3
 compute_tile,die_area_um2,25474.2
 compute_tile,excepted_endpoints,0
 compute_tile,exceptions,2
-compute_tile,hold_slack_ns,0.001471
+compute_tile,hold_slack_ns,0.005334
 compute_tile,period_ns,0.741
-compute_tile,power_mw,85.7477
-compute_tile,setup_slack_ns,0.014887
+compute_tile,power_mw,85.5101
+compute_tile,setup_slack_ns,0.014272
 compute_tile,synth_cells,35339
 compute_tile,timed_endpoints,31894
-compute_tile,wire_length_um,295898
+compute_tile,wire_length_um,295861
+shuffle_engine,bench_cycles_per_pixel,8
+shuffle_engine,cell_area_um2,493.533
+shuffle_engine,core_area_um2,151196
+shuffle_engine,die_area_um2,152887
+shuffle_engine,excepted_endpoints,28
+shuffle_engine,exceptions,6
+shuffle_engine,hold_slack_ns,-0.038078
+shuffle_engine,max_delays_ns,0.741
+shuffle_engine,period_ns,0.741
+shuffle_engine,power_mw,438.251
+shuffle_engine,setup_slack_ns,0.027618
+shuffle_engine,synth_cells,1984
+shuffle_engine,timed_endpoints,6394
+shuffle_engine,wire_length_um,118930
+stream_unit,bench_cycles_per_pixel,8
+stream_unit,cell_area_um2,6757.55
+stream_unit,core_area_um2,26751.9
+stream_unit,die_area_um2,27681.6
+stream_unit,excepted_endpoints,0
+stream_unit,exceptions,2
+stream_unit,hold_slack_ns,0.004825
+stream_unit,period_ns,0.741
+stream_unit,power_mw,93.0324
+stream_unit,setup_slack_ns,0.005189
+stream_unit,synth_cells,34209
+stream_unit,timed_endpoints,45116
+stream_unit,wire_length_um,545546
