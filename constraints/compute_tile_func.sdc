@@ -35,7 +35,12 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 set input_max 500
-set input_min 50
+
+# Flat timing put the station-fed inputs 36 to 48 ps after the mean at FF. The top times these hops
+# against our timing view, which gives no credit for the clock path that both levels share, and
+# there it saw them about 35 ps earlier still, so it padded them with its own delay cells. We repair
+# them here down to 10 ps, where delay cells cost a far smaller share of the cell area.
+set input_min 10
 set output_max [expr {741 - 180}]
 
 # The top's station register is clocked up to 25 ps after the mean arrival and needs up to 20 ps

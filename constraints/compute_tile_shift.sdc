@@ -37,7 +37,7 @@ set core_outside [at_mean_arrival core_clk]
 # The functional ports keep their hop budgets from the 741 ps period, since the scan muxes cut
 # their paths in shift anyway.
 set input_max 500
-set input_min 50
+set input_min 10
 set output_max 561
 
 # The top's station register is clocked up to 25 ps after the mean arrival and needs up to 20 ps

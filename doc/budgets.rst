@@ -10,11 +10,11 @@ registers from the same edge.
 
 A partition output must reach its pin within 180 ps of the mean arrival, which is an output
 delay of 741 - 180 = 561 ps, and an input reaches the pin at most 500 ps after the mean. The top's
-wires and its link station take the rest of the 741 ps period. For hold, the earliest arrival the
-top can give at an input from one of its stations is about 50 ps after the mean at FF. The input
-stream, ``m_axis_tready`` and the stream unit's scan inputs come straight from the top's ports,
-whose earliest arrival is the top's mean, so the stream unit repairs their hold, by budgets taken
-from flat timing (see Rebudgeting). An output must hold until 25 ps after
+wires and its link station take the rest of the 741 ps period. For hold, the compute tile repairs
+its station-fed inputs down to 10 ps after the mean at FF, and the stream unit down to 50 ps. The
+input stream, ``m_axis_tready`` and the stream unit's scan inputs come straight from the top's
+ports, whose earliest arrival is the top's mean, so the stream unit repairs their hold, by budgets
+taken from flat timing (see Rebudgeting). An output must hold until 25 ps after
 the mean. The top's station register is clocked up to 25 ps after the mean and needs up to 20 ps
 of hold at its D pin, so the top's wire and the delay cells in front of the station give the other
 20 ps. Uncertainty (22 ps setup, 10 ps hold) and the 5% derates come on top of these figures.
@@ -28,8 +28,8 @@ the scan muxes cut those paths, and the scan ports take the top's scan budgets.
 ================ =============================================== ===== ============== ===============
 Partition        Port group                                      Dir   Setup budget   Hold budget
 ================ =============================================== ===== ============== ===============
-``compute_tile`` ``rst_n``, ``feed_*``                           in    500 ps         50 ps
-``compute_tile`` ``exchange_in_*``                               in    500 ps         50 ps
+``compute_tile`` ``rst_n``, ``feed_*``                           in    500 ps         10 ps
+``compute_tile`` ``exchange_in_*``                               in    500 ps         10 ps
 ``compute_tile`` ``exchange_out_*``                              out   180 ps         25 ps
 ``compute_tile`` ``result_*``                                    out   180 ps         25 ps
 ``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    460 ps         -15 ps
@@ -40,7 +40,7 @@ Partition        Port group                                      Dir   Setup bud
 ``stream_unit``  ``result0_*`` to ``result3_*``                  in    500 ps         50 ps
 ``stream_unit``  ``rst_n``, ``cfg_*``                            in    500 ps         50 ps
 ``stream_unit``  ``status_*``                                    out   180 ps         25 ps
-``compute_tile`` ``scan_in`` (func)                              in    500 ps         50 ps
+``compute_tile`` ``scan_in`` (func)                              in    500 ps         10 ps
 ``stream_unit``  ``scan_in`` (func)                              in    500 ps         10 ps
 both             ``scan_out`` (func)                             out   180 ps         25 ps
 both             ``scan_in``, ``scan_en``, ``test_mode`` (shift) in    2,000 ps       0 ps
@@ -49,7 +49,7 @@ both             ``scan_out`` (shift)                            out   2,000 ps 
 
 An input's setup budget is its latest arrival after the mean, and its hold budget its earliest.
 An output's setup budget is the latest time at which it reaches the pin, and its hold budget the
-time until which it must hold. In the SDC these are ``set_input_delay -max 500 -min 50`` and
+time until which it must hold. In the tile's SDC these are ``set_input_delay -max 500 -min 10`` and
 ``set_output_delay -max 561 -min -25``. The same figures stand as ``[[timing.port]]`` entries in
 each partition's sign-off configuration, so that the sign-off's sdc check holds the SDC to them.
 
@@ -104,8 +104,8 @@ Top, at the station 0 ps              20 ps
 Flat timing of the routed levels (run record "Routed top, flat timing across the hierarchy and
 the first rebudget") measured the hops and clock arrivals below. Every output meets its budgets.
 The station-fed inputs reach their pins earlier than the 50 ps hold budget at FF, while flat hold
-on those hops still meets, because the partitions' repairs left margin. Their next budgets are
-the measured figures less about 6 ps, and each partition is closed again on them.
+on those hops still meets, because the partitions' repairs left margin. The last column gives
+the budgets planned at that point, which the second rebudget below replaced.
 
 ========================================== ============ ================== =============
 Input hold at FF, after the mean           Budget       Measured (worst)   Next budget
@@ -136,13 +136,37 @@ Every level meets its latency budget at SS, which is the only corner that the bu
 FF the top's registers come 37 ps before the stream unit's, because the top's 270 ps of padding
 buffers speed up more from SS to FF than the stream unit's spoke and tree. The input stream's
 paths, which run from the top's ports straight to the stream unit's capture registers, miss hold
-by 10.6 ps on that account. The next clock-latency budget therefore also names FF: every level's
-registers within 15 ps of one another at FF as well as at SS.
+by 10.6 ps on that account. A clock-latency budget that also names FF, with every level's
+registers within 15 ps of one another at FF as well as at SS, is still open.
 
 The ports that the top's own ports feed straight were rebudgeted from the first flat timing
 (run record "Routed stream unit and its input budgets"): the input stream from 50 ps and 500 ps
 to -15 ps and 460 ps, ``m_axis_tready`` from 50 ps to 0 ps of hold, and the stream unit's scan
 inputs from 50 ps to 10 ps, and the top's functional scan inputs from 400 ps to 300 ps.
+
+The second rebudget moves the hold repair of the hops into the compute tile out of the top. The
+top times those hops against the tile's timing view, which gives no credit for the clock path
+that both levels share, and at FF the top's registers are clocked about 20 ps before the tile's.
+Its repair therefore padded the hub and feed hops into the tiles with some 220 delay cells, most
+of the 8.93% of its cell area that hold cells took (over the 7% limit). A delay cell costs a far
+smaller share of the tile's area, so the tile now repairs these inputs down to 10 ps.
+
+========================================== ============ =============== ===============
+Input hold at FF, after the mean           Before       Flat, measured  Now
+========================================== ============ =============== ===============
+``compute_tile`` ``feed_*``, ``rst_n``     50 ps        47.3 ps         10 ps
+``compute_tile`` ``exchange_in_*``         50 ps        36.4 ps         10 ps
+``compute_tile`` ``scan_in`` (func)        50 ps        42.4 ps         10 ps
+========================================== ============ =============== ===============
+
+The same step was tried on the stream unit (result links and settings at 10 ps, the input stream
+at -55, -30 and then -20 ps, ``m_axis_tready`` at -55 ps) and did not close there, so its budgets
+stay as they were. The delay cells that hold needs at FF take about twice as much setup at SS.
+At -55 ps the repair after the tree left 259 input-stream capture registers up to 23.5 ps short of
+hold at FF, and 519 paths from ``m_axis_tready`` into the output registers' enable logic up to
+43 ps short. At -30 ps and at -20 ps the global routes missed setup at SS by 23.2 ps and 32.3 ps,
+on the input stream and on the feed links' outputs, and detailed routing was not started. The
+FF clock arrivals of the levels were left as they were.
 
 The numbers stand in the SDCs of both modes (``input_max``, ``input_min``, ``output_max``,
 ``output_min`` and the two ``set_clock_latency`` lines) and in the ``[[timing.port]]`` entries

@@ -40,7 +40,7 @@ reason = "the tile has no clock gate, so test mode selects nothing in it; the po
 # Hop budgets, from the mean clock arrival at our registers
 [[timing.port]]
 name = ["rst_n", "feed_*", "exchange_in_*"]
-input_ns = [0.050, 0.500]
+input_ns = [0.010, 0.500]
 
 [[timing.port]]
 name = ["result_*", "exchange_out_*"]
@@ -49,7 +49,7 @@ output_ns = [-0.025, 0.561]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.050, 0.500]
+input_ns = [0.010, 0.500]
 
 [[timing.port]]
 name = ["scan_out*"]
