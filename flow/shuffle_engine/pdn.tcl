@@ -14,8 +14,11 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $top_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {2 * $top_strap_pitch}] -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {2 * $top_strap_pitch}] -offset 4.0
+# M8 and M9 carry only the supplies, so a strap pair stands at every M6
+# pitch. The drop analysis reads them at 0.4 ohm a square, and at four times
+# this pitch the top dropped 5.4%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
