@@ -36,3 +36,9 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 11_top_routed_and_flat_timing,clock_tree,compute_tile,37840,,7219,10.0,0.0,1.6,,0,5775.6
 11_top_routed_and_flat_timing,global_route,compute_tile,38033,,7219,12.5,0.0,5.3,0,0,5817.9
 11_top_routed_and_flat_timing,route,compute_tile,38033,,7219,5.8,0.0,3.0,0,0,5817.8
+13_hold_into_the_tile,clock_tree,compute_tile,37584,,7219,9.3,0.0,0.9,,,5744.7
+13_hold_into_the_tile,global_route,compute_tile,37906,,7219,6.5,0.0,5.2,,0,5796.8
+13_hold_into_the_tile,route,compute_tile,37906,,7219,8.4,0.0,3.6,,0,5796.9
+13_hold_into_the_tile,clock_tree,shuffle_engine,2823,,903,-8.9,-17.3,-27.1,,,464.8
+13_hold_into_the_tile,global_route,shuffle_engine,3452,,903,16.6,0.0,-26.7,,0,503.9
+13_hold_into_the_tile,route,shuffle_engine,3453,,903,24.7,0.0,-30.0,,0,504.8

@@ -1,17 +1,17 @@
 name,figure,value
 compute_tile,bench_cycles_per_pixel,8
-compute_tile,cell_area_um2,5817.84
+compute_tile,cell_area_um2,5796.88
 compute_tile,core_area_um2,24788.3
 compute_tile,die_area_um2,25474.2
 compute_tile,excepted_endpoints,0
 compute_tile,exceptions,2
-compute_tile,hold_slack_ns,0.005334
+compute_tile,hold_slack_ns,0.005864
 compute_tile,period_ns,0.741
-compute_tile,power_mw,85.5101
-compute_tile,setup_slack_ns,0.014272
+compute_tile,power_mw,85.0277
+compute_tile,setup_slack_ns,0.010196
 compute_tile,synth_cells,35339
 compute_tile,timed_endpoints,31894
-compute_tile,wire_length_um,295861
+compute_tile,wire_length_um,295629
 shuffle_engine,bench_cycles_per_pixel,8
 shuffle_engine,cell_area_um2,493.533
 shuffle_engine,core_area_um2,151196
