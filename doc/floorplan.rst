@@ -149,15 +149,15 @@ Power grid
 Level              Layer  Use               Width (um)   Pitch     Notes
 ================== ====== ================= ============ ========= =====================================
 partitions         M1, M2 rails             0.018        0.54
-partitions         M5     straps            0.12         5.4       over the SRAMs: 5.0 um pitch, inside
-                                                                   their M4 supply bars
+partitions         M5     straps            0.12         5.4       2.7 in the compute tile; over the
+                                                                   SRAMs 5.0, inside their M4 supply bars
 partitions         M6     straps, pins      0.288        5.4       the supply pins of the block
 top                M1, M2 rails             0.018        0.54      in the spine and channels
-top                M5, M6 straps            as partitions 5.4      cut at the partitions
+top                M5, M6 straps            0.12, 0.288  5.4       cut at the partitions
 top                M7     straps            0.544        10.8      over everything; picks up the
                                                                    partitions' M6 pins
-top                M8     straps            1.6          21.6
-top                M9     straps, pins      1.6          21.6      the supply pins of the die
+top                M8     straps            1.6          5.4
+top                M9     straps, pins      1.6          5.4       the supply pins of the die
 ================== ====== ================= ============ ========= =====================================
 
 The vias between M6 and M7 use a cut pitch of 0.078 um, since the default arrays put cuts 34 nm
