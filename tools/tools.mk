@@ -33,9 +33,12 @@ summarize_synthesis = python3 tools/synth_summary.py --header $(1) $(2)
 # $(call lint_rtl,TOP,SOURCES,MODELS)
 lint_rtl = $(GATESYN) lint --top $(1) --rules chip --empty-blackboxes $(addprefix --ours ,$(3)) $(2)
 
+# Options of the router's own commands, which the flow's scripts source
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # One layout script, with its log
 # $(call run_layout,SCRIPT,LOG)
-run_layout = $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+run_layout = LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 # Equivalence of a netlist with its RTL
 # $(call prove_netlist,TOP,SYNTH_DIR,SOURCES,BLACKBOXES,LIBERTY,RESETS,NETLIST)
