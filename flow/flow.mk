@@ -138,7 +138,7 @@ corner_setup_scripts = flow/common/corners.tcl flow/common/procs.tcl flow/$(1)/s
 # The partitions share their tree and routing scripts, and the top has its own.
 cts_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_cts.tcl,flow/$(1)/cts.tcl)
 route_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_route.tcl,flow/$(1)/route.tcl)
-top_stage_scripts = $(if $(filter $(1),$(PARTITIONS)),,flow/$(1)/clock_spokes.tcl flow/$(1)/repair.tcl)
+top_stage_scripts = $(if $(filter $(1),$(PARTITIONS)),,flow/$(1)/clock_spokes.tcl flow/$(1)/repair.tcl $(LAYOUT_HOOKS))
 cts_inputs = $(call corner_setup_scripts,$(1)) $(call cts_script,$(1)) $(call top_stage_scripts,$(1)) flow/common/draw.tcl
 route_inputs = $(call corner_setup_scripts,$(1)) $(call route_script,$(1)) $(call top_stage_scripts,$(1)) \
 	flow/common/draw.tcl flow/common/stream_gds.py

@@ -11,6 +11,12 @@
 # a budget of 50 ps on the stream unit's side, they took the hold cells to
 # 13% of the cell area, failed setup at SS, and overflowed the routing of the
 # eight rows under the stream unit.
+# The tool include may give options of its own to the hold repair.
+set ::hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc repair_setup_and_hold {margin} {
   repair_timing -setup -setup_margin $margin
 
@@ -19,7 +25,7 @@ proc repair_setup_and_hold {margin} {
   unset_dont_use $hold_cells
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from $stream_inputs
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20 {*}$::hold_repair_options
   unset_path_exceptions -hold -from $stream_inputs
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $hold_cells
