@@ -87,12 +87,17 @@ module stream_bypass #(
   // Occupancy checks
   assign occupancy = write_pointer - read_pointer;
 
-  // The checks start once a reset has been seen, since a random start state can break them
-  // before the first reset.
+  // The checks start after the first reset of the minimum length, 16 cycles. A random start state
+  // can hold rst_n low for a few cycles while other partitions are still in a random state.
+  logic [3:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd15) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
       checks_armed <= 1'b1;
     end
   end
