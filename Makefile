@@ -122,6 +122,7 @@ prove-%: $$(NETLIST_$$*) $$(call last_netlist,$$*)
 # on the sign-off command's netlists and parasitics. RECORD=1 renews runs/signoff.csv.
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory check-hierarchy FINAL_FROM=signoff
+	$(MAKE) --no-print-directory check-top-ir
 	$(MAKE) --no-print-directory check-scan check-exchange check-xprop
 
 signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS))

@@ -33,7 +33,7 @@ flat_groups = $(if $(is_top),$(addprefix inside_,$(flat_partitions)) top_interna
 define flat_session
 $(FLAT_DIR)/$(1)_$(2)/inputs.sha256: FORCE
 	@mkdir -p $(FLAT_DIR)/$(1)_$(2)
-	@scripts/stamp $$@ '$(PLATFORM_DIR) $(flat_partitions)' scripts/flat_timing.tcl constraints/$(FLAT_LEVEL)_$(1).sdc \
+	@scripts/stamp $$@ '$(PLATFORM_DIR) $(flat_partitions)' scripts/flat_timing.tcl scripts/required.tcl constraints/$(FLAT_LEVEL)_$(1).sdc \
 		/opt/signoff/sdc.tcl $(foreach level,$(flat_levels),$(call final_netlist,$(level)) $(call final_spef,$(level),$(2)))
 
 $(FLAT_DIR)/$(1)_$(2)/timing.txt $(FLAT_DIR)/$(1)_$(2)/clocks.txt $(FLAT_DIR)/$(1)_$(2)/ports.txt &: \
@@ -120,3 +120,42 @@ test-hierarchy-checks:
 	! python3 scripts/check_shares.py --pending /dev/null --lef $(SHARE_KIT_LEFS) \
 		--levels stream_unit=tests/cases/check_shares/short_components.def > /dev/null 2> $(HIERARCHY_TESTS)/shares.err
 	grep -q "COMPONENTS gives 9, and 8 were read" $(HIERARCHY_TESTS)/shares.err
+
+# Static drop of the top, by our own analysis
+# The sign-off command draws each partition's current from the M1 rails of the top's cells beside
+# it (see the pending list). Here the top's cells are taken out and their power is counted into the
+# partitions', and each partition's current is drawn along its supply pins, cut into pieces of the
+# top's M7 strap pitch so that each piece meets one crossing of the top's straps of its net.
+TOP_IR_DIR := build/own_checks/top_ir
+TOP_IR_LIMIT_PCT := 2.0
+TOP_IR_PIECE_UM := 10.8
+top_ir_reports = $(foreach item,$(FLAT_INSTANCES),\
+	$(firstword $(subst =, ,$(item)))=build/signoff-$(lastword $(subst =, ,$(item)))/report.json)
+# $(call top_ir,NET,SOURCES,OUT_DIR)
+top_ir = PLATFORM_DIR=$(PLATFORM_DIR) IR_NET=$(1) IR_VOLTS=0.7 IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
+	IR_DEF=build/shuffle_engine/final.def IR_SOURCES=$(2) IR_OUT=$(3) \
+	IR_LEFS='$(foreach partition,$(PARTITIONS),$(TOP_IR_DIR)/$(partition).lef)' \
+	IR_LIBS='$(foreach partition,$(PARTITIONS),build/$(partition)/$(partition)_typical.lib)' \
+	IR_POWERS="$$(cat $(TOP_IR_DIR)/powers.txt)" openroad -exit -no_splash scripts/top_ir.tcl
+
+top-ir-inputs: build/shuffle_engine/final.def
+	@mkdir -p $(TOP_IR_DIR)
+	$(foreach partition,$(PARTITIONS),python3 scripts/split_supply_pins.py --piece $(TOP_IR_PIECE_UM) \
+		build/$(partition)/$(partition).lef $(TOP_IR_DIR)/$(partition).lef &&) true
+	python3 scripts/ir_powers.py --top build/signoff-shuffle_engine/report.json $(top_ir_reports) \
+		> $(TOP_IR_DIR)/powers.txt
+
+check-top-ir: top-ir-inputs
+	for net in VDD VSS; do \
+		$(call top_ir,$$net,signoff/shuffle_engine.toml,$(TOP_IR_DIR)) > $(TOP_IR_DIR)/$$net.log 2>&1 \
+			|| { tail -n 3 $(TOP_IR_DIR)/$$net.log; exit 1; }; \
+		cat $(TOP_IR_DIR)/$$net.txt; \
+	done
+
+# The analysis must fail with one bump a rail
+test-top-ir: top-ir-inputs
+	! $(call top_ir,VDD,tests/cases/top_ir/one_bump.toml,$(TOP_IR_DIR)/tests) > $(TOP_IR_DIR)/tests.log 2>&1
+	grep -q "^FAIL VDD: worst drop" $(TOP_IR_DIR)/tests/VDD.txt
+	grep -q "Sources of VDD: 1 points" $(TOP_IR_DIR)/tests.log
+
+.PHONY: top-ir-inputs check-top-ir test-top-ir

@@ -1,18 +1,7 @@
 # Flat timing of a linked hierarchy, one corner and one mode a session
 
-proc required_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "flat timing: $name is not set"
-  }
-  return $::env($name)
-}
-
-proc required_file {path} {
-  if {![file readable $path]} {
-    error "flat timing: cannot read $path"
-  }
-  return $path
-}
+set check_name "flat timing"
+source [file join [file dirname [info script]] required.tcl]
 
 set top [required_env FLAT_TOP]
 set corner [required_env FLAT_CORNER]
