@@ -260,3 +260,9 @@ branches at every level (the sign-off command's coverage check), and the mutants
 of 30 and 20 of 20. From here on, an RTL change needs a reason from a report, a review or a
 failing test, and its commit names it.
 
+One change has been made since. The RTL's own simulation checks in the stream unit and the
+exchange hub arm only after 16 reset cycles, the minimum reset length, since the sign-off
+command's netlist simulation of the routed top failed from random start states in which the
+reset stations held ``rst_n`` low for a cycle before the real reset (commit ``74d6e4b``, run record
+14). Synthesis drops these checks, so every netlist is unchanged.
+

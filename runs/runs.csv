@@ -42,3 +42,11 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 13_hold_into_the_tile,clock_tree,shuffle_engine,2823,,903,-8.9,-17.3,-27.1,,,464.8
 13_hold_into_the_tile,global_route,shuffle_engine,3452,,903,16.6,0.0,-26.7,,0,503.9
 13_hold_into_the_tile,route,shuffle_engine,3453,,903,24.7,0.0,-30.0,,0,504.8
+14_top_hold_cells_and_drop,clock_tree,shuffle_engine,2795,,903,-8.9,-17.3,-27.1,,,463.2
+14_top_hold_cells_and_drop,global_route,shuffle_engine,2796,,903,20.2,0.0,-29.9,,0,463.2
+14_top_hold_cells_and_drop,route,shuffle_engine,2797,,903,18.3,0.0,-27.7,,0,464.5
+14_top_hold_cells_and_drop,global_route,stream_unit,,,,-83.2,,-1.0,,,
+14_top_hold_cells_and_drop,global_route,stream_unit,,,,-45.2,-245.4,-3.5,,,
+14_top_hold_cells_and_drop,global_route,stream_unit,,,,-92.9,,0.8,,,
+14_top_hold_cells_and_drop,global_route,stream_unit,42081,,,-59.6,-403.6,4.3,,,6760.6
+14_top_hold_cells_and_drop,global_route,stream_unit,42778,,,-47.9,-2796.5,0.3,,,6847.3
