@@ -12,11 +12,7 @@ Top hold cells
 --------------
 
 The router's hold repair keeps slack in hand at ends that already meet the hold margin. On the
-top's global routes it found one end under the 5 ps margin and added 629 delay cells::
-
-    [INFO RSZ-0046] Found 1 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 629 hold buffers.
-
+top's global routes its log counted one end under the 5 ps margin, and it added 629 delay cells.
 Most of them stood on the hops from the partitions into the top's stations and hub, which met hold
 already. For one such hop, ``u_tile0/exchange_out_data[5]`` into ``u_hub.held_data[5]``, timing
 against the tile's fast view put hold at +56.8 ps at FF with its two delay cells, and +30 ps
