@@ -12,8 +12,8 @@ import sys
 
 def figure(path, name):
     try:
-        report = json.load(open(path))
-        return float(report["figures"][name]["value"])
+        value = json.load(open(path))["figures"][name]
+        return float(value["value"] if isinstance(value, dict) else value)
     except (OSError, ValueError, KeyError, TypeError) as error:
         sys.exit("%s: no figure %s (%s)" % (path, name, error))
 
