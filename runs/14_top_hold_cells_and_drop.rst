@@ -103,13 +103,14 @@ configuration and the partitions' powers from their own sign-off runs. It cuts e
 supply pin shapes into pieces of the top's M7 strap pitch, so that each partition's current is
 drawn at every crossing of the top's straps of its net, and takes the top's own cells out, with
 their power counted into the partitions'. With the pin shapes whole it reads 2.511% on VDD, the
-command's figure. With them in pieces it reads:
+command's figure. With them in pieces, and the partitions' powers of their own sign-off runs
+(85.0 mW a tile, 93.0 mW the stream unit, with the top's own 3.1 mW spread over them), it reads:
 
 ============ =============== ================== ==================================
 Rail         Command         Our own analysis   Worst node in our analysis
 ============ =============== ================== ==================================
-VDD          2.512%          0.340%             ``u_tile1``
-VSS          3.139%          0.366%             ``u_tile3``
+VDD          2.512%          0.343%             ``u_tile1``
+VSS          3.139%          0.369%             ``u_tile3``
 ============ =============== ================== ==================================
 
 In that analysis the 403 crossings over ``u_tile1`` carry 0.28 mA each on average and 0.63 mA at
@@ -117,6 +118,28 @@ most. With the top's cells left in, the solver drew each partition's current fro
 nodes of the top's cells beside it: 141 mA went down the spine's vias, and the spine's rails read
 a 14% drop. Its figures then say nothing of the grid, so the cells are taken out. Our analysis
 fails on a configuration with one bump a rail (``make test-top-ir``).
+
+Whole sign-off run of the top
+-----------------------------
+
+The top went through the sign-off command whole on 4 threads in 88 minutes, 81 of them in the
+DRC check, and ended::
+
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 553 ports meet logic with no buffer or pad between
+    OPEN  slack        44 of 48 items passed
+            fail hold/func/FF: -0.039105 ns (at least 0), s_axis_tdata[37] to
+            u_stream/s_axis_tdata[37]; 262 of 2876 endpoints miss
+            fail hold/func/TT: -0.007481 ns (at least 0), ...; 50 of 2876 endpoints miss
+    PASS  drc          3 of 3 items passed, 4843 s
+    OPEN  levels       0 of 2 items passed
+    SIGNOFF FAIL shuffle_engine (not signed off): 24 passed; failed: gatesim; open: ir, slack,
+    electrical, levels
+
+Setup at SS met by 25.9 ps. The levels check found the stream unit's report made on an older
+GDS, and the compute tile's on RTL that the change below touched. The command counted the stream
+unit's power from its Liberty view alone, so its power figure for the top (343.2 mW) leaves the
+stream unit out.
 
 Netlist simulation of the top
 -----------------------------
@@ -130,7 +153,9 @@ The RTL checks armed on the first low cycle of their reset. From a random start,
 can hold ``rst_n`` low for a cycle while the other partitions' link registers are still random,
 and at 2 ns the check saw them so. The checks now arm after 16 reset cycles, the minimum reset
 length of the interface specification. Synthesis drops the checks: the stream unit's and the
-top's netlists came out unchanged byte for byte.
+top's netlists came out unchanged byte for byte. The command's netlist simulation of the top
+(``--only gatesim``) then passed 24 of 24, and its bench, coverage and mutants checks passed as
+before (27 of 30 and 20 of 20 mutants caught).
 
 Not run
 -------

@@ -13,19 +13,19 @@ compute_tile,synth_cells,35339
 compute_tile,timed_endpoints,31894
 compute_tile,wire_length_um,295629
 shuffle_engine,bench_cycles_per_pixel,8
-shuffle_engine,cell_area_um2,493.533
+shuffle_engine,cell_area_um2,464.519
 shuffle_engine,core_area_um2,151196
 shuffle_engine,die_area_um2,152887
 shuffle_engine,excepted_endpoints,28
 shuffle_engine,exceptions,6
-shuffle_engine,hold_slack_ns,-0.038078
+shuffle_engine,hold_slack_ns,-0.039105
 shuffle_engine,max_delays_ns,0.741
 shuffle_engine,period_ns,0.741
-shuffle_engine,power_mw,438.251
-shuffle_engine,setup_slack_ns,0.027618
+shuffle_engine,power_mw,343.209
+shuffle_engine,setup_slack_ns,0.025938
 shuffle_engine,synth_cells,1984
 shuffle_engine,timed_endpoints,6394
-shuffle_engine,wire_length_um,118930
+shuffle_engine,wire_length_um,110557
 stream_unit,bench_cycles_per_pixel,8
 stream_unit,cell_area_um2,6757.55
 stream_unit,core_area_um2,26751.9
