@@ -168,6 +168,15 @@ hold at FF, and 519 paths from ``m_axis_tready`` into the output registers' enab
 on the input stream and on the feed links' outputs, and detailed routing was not started. The
 FF clock arrivals of the levels were left as they were.
 
+The top's hold cells then fell to 2.80% of its cell area once its repair stopped padding hops
+that already met hold (run record 14), so the budgets of the hops into the tiles need not move
+again for that. The input stream's hold at the top stays open. Its budget counts from the top's
+register mean, and at FF the stream unit's registers come about 60 ps after that mean, because
+the stream spoke and the stream unit's SLVT tree lose less of their delay from SS to FF than the
+other sink paths. The stream unit repairs the input stream down to -15 ps with RVT delay cells,
+which give 62 ps at FF for 200 ps at SS and leave 3.8 ps of setup. A build that repaired it to
+-50 ps with SLVT delay cells missed setup on the global routes on other paths (run record 14).
+
 The numbers stand in the SDCs of both modes (``input_max``, ``input_min``, ``output_max``,
 ``output_min`` and the two ``set_clock_latency`` lines) and in the ``[[timing.port]]`` entries
 of ``signoff/compute_tile.toml`` and ``signoff/stream_unit.toml``. The two must be changed
