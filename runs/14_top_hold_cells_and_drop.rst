@@ -137,7 +137,8 @@ DRC check, and ended::
     electrical, levels
 
 Setup at SS met by 25.9 ps. The levels check found the stream unit's report made on an older
-GDS, and the compute tile's on RTL that the change below touched. The command counted the stream
+GDS, and the compute tile's on RTL that the change below touched (the tile was run again, see
+below). The command counted the stream
 unit's power from its Liberty view alone, so its power figure for the top (343.2 mW) leaves the
 stream unit out.
 
@@ -160,5 +161,7 @@ before (27 of 30 and 20 of 20 mutants caught).
 Not run
 -------
 
-The compute tile and the stream unit were not taken through the sign-off command again; the
-stream unit's report is from run record 12, on a GDS written before this run.
+The compute tile went through the sign-off command again on the RTL of this run, since the top's
+levels check had found its report older than the RTL change. It ended ``SIGNOFF PASS`` in 45
+minutes with the figures of run record 13. The stream unit was not run again; its report is from
+run record 12, on a GDS written before this run, so the top's levels check still fails on it.
