@@ -1,7 +1,8 @@
 // Top level of the shuffle engine. The stream unit and four compute tiles are hardened
 // partitions joined by one register station on every link; around them we keep the clock
-// divider for cfg_clk, the reset release and port gates of both domains, the register file and
-// the stations that carry settings and status between the register file and the stream unit.
+// divider for cfg_clk, the reset release and port gates of both domains, the register file, the
+// stations that carry settings and status between the register file and the stream unit, and a
+// station on the input stream's ports.
 module shuffle_engine
   import engine_pkg::*;
 (
@@ -66,6 +67,10 @@ module shuffle_engine
   logic link_rst_n;
   logic [TILES-1:0] tile_rst_n;
 
+  logic         station_s_axis_tvalid;
+  logic [255:0] station_s_axis_tdata;
+  logic         station_s_axis_tlast;
+  logic [1:0]   station_s_axis_tuser;
   logic         stream_s_axis_tvalid;
   logic         stream_s_axis_tready;
   logic         stream_m_axis_tvalid;
@@ -176,7 +181,7 @@ module shuffle_engine
     );
   end
 
-  assign stream_s_axis_tvalid = s_axis_tvalid & core_port_open;
+  assign station_s_axis_tvalid = s_axis_tvalid & core_port_open;
   assign stream_m_axis_tready = m_axis_tready & core_port_open;
   assign s_axis_tready = stream_s_axis_tready & core_port_open;
   assign m_axis_tvalid = stream_m_axis_tvalid & core_port_open;
@@ -255,15 +260,29 @@ module shuffle_engine
     .weight_done        (weight_done_event)
   );
 
+  // Input stream station
+  // The input stream's ports are registered here on the top's own tree, whose arrival the port
+  // budgets count from, and reach the stream unit as a hop like any other link.
+  link_station #(
+    .WIDTH (259)
+  ) u_input_station (
+    .clk       (core_clk),
+    .rst_n     (link_rst_n),
+    .in_valid  (station_s_axis_tvalid),
+    .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
+    .out_valid (stream_s_axis_tvalid),
+    .out_data  ({station_s_axis_tuser, station_s_axis_tlast, station_s_axis_tdata})
+  );
+
   // Stream unit
   stream_unit u_stream (
     .core_clk              (core_clk),
     .rst_n                 (stream_rst_n),
-    .s_axis_tdata          (s_axis_tdata),
+    .s_axis_tdata          (station_s_axis_tdata),
     .s_axis_tvalid         (stream_s_axis_tvalid),
     .s_axis_tready         (stream_s_axis_tready),
-    .s_axis_tlast          (s_axis_tlast),
-    .s_axis_tuser          (s_axis_tuser),
+    .s_axis_tlast          (station_s_axis_tlast),
+    .s_axis_tuser          (station_s_axis_tuser),
     .m_axis_tdata          (m_axis_tdata),
     .m_axis_tvalid         (stream_m_axis_tvalid),
     .m_axis_tready         (stream_m_axis_tready),

@@ -110,6 +110,8 @@ module stream_bypass #(
         else $error("bypass delay read while empty");
       assert (!(read_enable && write_pending))
         else $error("bypass delay read and written in one cycle");
+      assert (!write_pending || write_data == $past(write_data))
+        else $error("bypass write data changed in the cycle before its write");
     end
   end
 

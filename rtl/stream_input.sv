@@ -1,6 +1,7 @@
-// Input capture, skid buffer and beat buffer of the stream unit. Every stream input goes straight
-// into a capture register by the pins, and the skid buffer behind it holds the beats that the
-// registered s_axis_tready still lets in after the beat buffer has filled. Every item on the input
+// Input capture, skid buffer and beat buffer of the stream unit. The top holds every input beat
+// for one cycle in a station at its ports, and each stream input then goes straight into a capture
+// register by our pins. The skid buffer behind it holds the beats that the registered
+// s_axis_tready still lets in after the beat buffer has filled. Every item on the input
 // is a multiple of four beats (a pixel, or a weight load of 96 beats), so we keep the beat buffer
 // as two groups of four beats, always fill a group from its beat 0, and release the oldest group
 // once its beats have left.
@@ -25,9 +26,10 @@ module stream_input (
   output logic          busy
 );
 
-  localparam int SKID_DEPTH = 2;
+  localparam int SKID_DEPTH = 3;
 
   logic         capture_valid;
+  logic         port_ready;
   logic         capture_ready;
   logic [255:0] capture_data;
   logic         capture_last;
@@ -39,10 +41,10 @@ module stream_input (
   logic         skid_last [SKID_DEPTH];
   logic         skid_weight [SKID_DEPTH];
   logic [2:0]   skid_unit [SKID_DEPTH];
-  logic [1:0]   skid_count;
-  logic [1:0]   skid_count_next;
-  logic         skid_write;
-  logic         skid_read;
+  logic [2:0]   skid_count;
+  logic [2:0]   skid_count_next;
+  logic [1:0]   skid_write;
+  logic [1:0]   skid_read;
   logic         skid_empty;
   logic         push;
   logic         pop;
@@ -72,11 +74,14 @@ module stream_input (
     capture_unit <= weight_unit;
   end
 
+  // Ready of the beat in the top's station, and of the beat in the capture register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      port_ready <= 1'b0;
       capture_ready <= 1'b0;
     end else begin
-      capture_ready <= s_axis_tready;
+      port_ready <= s_axis_tready;
+      capture_ready <= port_ready;
     end
   end
 
@@ -86,10 +91,10 @@ module stream_input (
   // A captured beat goes straight into the beat buffer when the skid buffer is empty and the
   // group has room, and waits in the skid buffer otherwise.
   assign group_room = group_count[write_group] != 3'd4;
-  assign skid_empty = skid_count == 2'd0;
+  assign skid_empty = skid_count == 3'd0;
   assign pop = group_room & (taken | !skid_empty);
   assign push = taken & !(skid_empty & group_room);
-  assign skid_count_next = skid_count + 2'(push) - 2'(pop & !skid_empty);
+  assign skid_count_next = skid_count + 3'(push) - 3'(pop & !skid_empty);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -100,23 +105,24 @@ module stream_input (
     end
   end
 
-  // A beat taken under s_axis_tready reaches the skid buffer two edges later. So we raise ready
-  // only when the skid buffer has room for the beat that the capture register may hold and one more.
+  // A beat taken under s_axis_tready reaches the skid buffer three edges later, through the top's
+  // station and our capture register. So we raise ready only when the skid buffer has room for the
+  // beats that the station and the capture register may hold, and one more.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
-      skid_write <= 1'b0;
-      skid_read <= 1'b0;
+      skid_count <= 3'd0;
+      skid_write <= 2'd0;
+      skid_read <= 2'd0;
       s_axis_tready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       if (push) begin
-        skid_write <= !skid_write;
+        skid_write <= (skid_write == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
       end
       if (pop && !skid_empty) begin
-        skid_read <= !skid_read;
+        skid_read <= (skid_read == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read + 2'd1;
       end
-      s_axis_tready <= 3'(skid_count_next) + 3'(s_axis_tready) < 3'(SKID_DEPTH);
+      s_axis_tready <= skid_count_next + 3'(port_ready) + 3'(s_axis_tready) < 3'(SKID_DEPTH);
     end
   end
 
@@ -194,7 +200,7 @@ module stream_input (
   // Buffer checks
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
-      assert (skid_count_next <= 2'(SKID_DEPTH))
+      assert (skid_count_next <= 3'(SKID_DEPTH))
         else $error("input beat pushed into a full skid buffer");
       assert (!(head_release && head_count != 3'd4))
         else $error("input group released before it was full");
