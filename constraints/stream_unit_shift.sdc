@@ -39,12 +39,9 @@ set core_outside [at_mean_arrival core_clk]
 set input_max 500
 set input_min 50
 
-# The input stream, m_axis_tready and the scan inputs come straight from the top's ports, whose
-# earliest arrival is the top's mean, so we repair their hold here. Flat timing put the input
-# stream 12.9 ps before our mean at FF and at most 455.8 ps after it at SS. The window of 530 ps
-# that the other inputs take left no delay that met both corners at the capture registers.
-set port_input_min -15
-set port_input_max 460
+# m_axis_tready and the scan inputs come straight from the top's ports, whose earliest arrival
+# is the top's mean, so we repair their hold here. The input stream comes from the top's station
+# at its ports, like the other links.
 set ready_input_min 0
 set scan_input_min 10
 set output_max 561
@@ -56,8 +53,8 @@ set output_min -25
 
 # Input stream
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}]
-set_input_delay {*}$core_outside -max $port_input_max $stream_inputs
-set_input_delay {*}$core_outside -min $port_input_min $stream_inputs
+set_input_delay {*}$core_outside -max $input_max $stream_inputs
+set_input_delay {*}$core_outside -min $input_min $stream_inputs
 set_input_delay {*}$core_outside -max $input_max [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min $ready_input_min [get_ports m_axis_tready]
 
