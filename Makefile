@@ -46,6 +46,9 @@ SYNTH_DIR := build/synth
 $(foreach level,$(LEVELS),$(eval RTL_$(level) := $(shell python3 scripts/designs.py files designs/$(level).json)))
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) := $(SYNTH_DIR)/$(level)/$(level).v))
 $(foreach level,$(LEVELS),$(eval SDC_$(level)_func := constraints/$(level)_func.sdc))
+# The functional constraints with the exceptions that they read from a file of their own
+$(foreach level,$(LEVELS),$(eval SDC_FILES_$(level)_func := $(SDC_$(level)_func) \
+	$(wildcard constraints/$(level)_multicycle.sdc)))
 $(foreach level,$(LEVELS),$(eval SDC_$(level)_shift := constraints/$(level)_shift.sdc))
 
 BLACKBOXES_shuffle_engine := $(PARTITIONS)
@@ -61,7 +64,7 @@ define synthesis_rules
 $(SYNTH_DIR)/$(1)/inputs.sha256: FORCE
 	@mkdir -p $$(@D)
 	@scripts/stamp $$@ '$(SYNTHESIS_VERSION) $(SYNTH_LIBERTY) $(BLACKBOXES_$(1))' \
-		$(RTL_$(1)) $(SDC_$(1)_func) /opt/signoff/sdc.tcl tools/synth.tcl tools/synth_summary.py
+		$(RTL_$(1)) $(SDC_FILES_$(1)_func) /opt/signoff/sdc.tcl tools/synth.tcl tools/synth_summary.py
 
 $(NETLIST_$(1)): $(SYNTH_DIR)/$(1)/inputs.sha256
 	rm -rf $$(@D)/stages $$(@D)/run.json

@@ -47,9 +47,9 @@ floorplan_inputs = $(call setup_scripts,$(1)) flow/$(1)/floorplan.tcl flow/$(1)/
 pdn_inputs = $(call setup_scripts,$(1)) flow/$(1)/pdn.tcl flow/common/draw.tcl
 place_inputs = $(call setup_scripts,$(1)) flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl \
 	flow/common/scan.tcl flow/common/ports.tcl flow/common/timing.tcl flow/common/report.tcl \
-	flow/common/draw.tcl constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+	flow/common/draw.tcl $(SDC_FILES_$(1)_func) /opt/signoff/sdc.tcl
 abstract_inputs = $(call setup_scripts,$(1)) flow/common/abstract.tcl
-view_inputs = $(call setup_scripts,$(1)) flow/common/timing_view.tcl constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+view_inputs = $(call setup_scripts,$(1)) flow/common/timing_view.tcl $(SDC_FILES_$(1)_func) /opt/signoff/sdc.tcl
 
 define layout_level
 $(call stage_stamp,$(1),1_floorplan,$(call floorplan_inputs,$(1)))
@@ -134,7 +134,7 @@ test-check-floorplan: build/compute_tile/3_place.odb
 
 corner_setup_scripts = flow/common/corners.tcl flow/common/procs.tcl flow/$(1)/settings.tcl \
 	flow/common/clock.tcl flow/common/stage_report.tcl flow/common/ports.tcl flow/common/hold.tcl \
-	flow/common/timing.tcl flow/common/threshold.tcl constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+	flow/common/timing.tcl flow/common/threshold.tcl $(SDC_FILES_$(1)_func) /opt/signoff/sdc.tcl
 # The partitions share their tree and routing scripts, and the top has its own.
 cts_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_cts.tcl,flow/$(1)/cts.tcl)
 route_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_route.tcl,flow/$(1)/route.tcl)

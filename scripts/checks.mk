@@ -27,6 +27,8 @@ flat_levels = $(if $(is_top),compute_tile stream_unit shuffle_engine,$(FLAT_LEVE
 flat_block_spefs = $(foreach item,$(if $(is_top),$(FLAT_INSTANCES)),\
 	$(firstword $(subst =, ,$(item)))=$(call final_spef,$(lastword $(subst =, ,$(item))),$(1)))
 flat_groups = $(if $(is_top),$(addprefix inside_,$(flat_partitions)) top_internal,internal) ports
+# The partitions' own exceptions, which the top's constraints leave out
+flat_exceptions = $(if $(and $(is_top),$(filter func,$(1))),constraints/stream_unit_multicycle.sdc)
 
 # A session runs again when the content of its inputs changes, whichever results they come from.
 # $(call flat_session,MODE,CORNER)
@@ -34,14 +36,14 @@ define flat_session
 $(FLAT_DIR)/$(1)_$(2)/inputs.sha256: FORCE
 	@mkdir -p $(FLAT_DIR)/$(1)_$(2)
 	@scripts/stamp $$@ '$(PLATFORM_DIR) $(flat_partitions)' scripts/flat_timing.tcl scripts/required.tcl constraints/$(FLAT_LEVEL)_$(1).sdc \
-		/opt/signoff/sdc.tcl $(foreach level,$(flat_levels),$(call final_netlist,$(level)) $(call final_spef,$(level),$(2)))
+		$(call flat_exceptions,$(1)) /opt/signoff/sdc.tcl $(foreach level,$(flat_levels),$(call final_netlist,$(level)) $(call final_spef,$(level),$(2)))
 
 $(FLAT_DIR)/$(1)_$(2)/timing.txt $(FLAT_DIR)/$(1)_$(2)/clocks.txt $(FLAT_DIR)/$(1)_$(2)/ports.txt &: \
 		$(FLAT_DIR)/$(1)_$(2)/inputs.sha256
 	FLAT_TOP=$(FLAT_LEVEL) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/$(FLAT_LEVEL)_$(1).sdc \
 		FLAT_NETLISTS='$(foreach level,$(flat_levels),$(call final_netlist,$(level)))' \
 		FLAT_TOP_SPEF=$(call final_spef,$(FLAT_LEVEL),$(2)) FLAT_BLOCK_SPEFS='$(call flat_block_spefs,$(2))' \
-		FLAT_PARTITIONS='$(flat_partitions)' FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+		FLAT_PARTITIONS='$(flat_partitions)' FLAT_EXCEPTIONS='$(call flat_exceptions,$(1))' FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2)/flat.log)
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))

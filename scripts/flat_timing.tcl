@@ -59,6 +59,12 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set SIGNOFF_MODE $mode
 read_sdc $sdc_file
+# Exceptions inside the partitions, written to match at any depth
+if {[info exists ::env(FLAT_EXCEPTIONS)]} {
+  foreach exceptions $::env(FLAT_EXCEPTIONS) {
+    source [required_file $exceptions]
+  }
+}
 set_propagated_clock [all_clocks]
 set sram_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells

@@ -47,6 +47,11 @@ set sram_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASA
 resize_clock_buffers $registers $register_targets $pad_cells $sram_leads $sram_cells
 repair_design
 repair_setup_and_hold 5
+
+# Input port buffers
+# The hold repair has put delay cells behind most input ports by now. A port
+# that still drives a register has met hold without them, and gets a buffer.
+buffer_input_ports late_port_buffer 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_global_route.congestion.rpt
 check_placement -verbose

@@ -57,6 +57,33 @@ proc port_registers {} {
   return $pairs
 }
 
+# Sign-off wants a buffer between an input port and its logic. Each input
+# port whose net reaches a gate directly gets a buffer of its own, which
+# legalization puts next to that gate. Buffers, inverters and delay cells may
+# load a port, and so may registers where the hold repair is still to come.
+proc buffer_input_ports {name_prefix registers_allowed} {
+  set buffered 0
+  foreach port [all_inputs -no_clocks] {
+    set net [[[block] findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set gates 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {!([passes_signal $inst] || ($registers_allowed && [is_flop $inst]))} {
+        incr gates
+      }
+    }
+    if {$gates > 0} {
+      insert_buffer -net [sta::db_to_sta_net $net] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name ${name_prefix}_$buffered -net_name ${name_prefix}_$buffered
+      incr buffered
+    }
+  }
+  puts "Input ports given a buffer: $buffered"
+}
+
 # Side of the die that a port's pin is on
 proc port_side {port} {
   set die [[block] getDieArea]

@@ -17,6 +17,13 @@ release_port_registers
 # Scan chains
 source $flow_dir/shuffle_engine/scan_stitch.tcl
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic or
+# partition pin behind it. Each input port that reaches a register, a gate or
+# a partition pin gets one, and so does each output port.
+buffer_input_ports port_buffer 0
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # Electrical repair
 # The functional constraints hold scan_en at 0, and the repair leaves the
 # loads of a constant net as they are. We lift the case for the repair, so

@@ -5,12 +5,10 @@
 # the case on scan_en for the repair, since the shift mode clocks them on
 # the same tree.
 #
-# The stream inputs that come straight from the ports are left out of the
-# hold repair, and their hold stays in the reports. The stream unit repairs
-# it inside, by its hold budget of -30 ps on those pins. Repaired here, with
-# a budget of 50 ps on the stream unit's side, they took the hold cells to
-# 13% of the cell area, failed setup at SS, and overflowed the routing of the
-# eight rows under the stream unit.
+# m_axis_tready comes straight from its port to the stream unit, which
+# repairs its hold inside, by its hold budget on that pin, so it is left out
+# of the hold repair here. The input stream's ports meet the top's station,
+# and are repaired like any other input.
 # The tool include may give options of its own to the hold repair.
 set ::hold_repair_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
@@ -21,7 +19,7 @@ proc repair_setup_and_hold {margin} {
   repair_timing -setup -setup_margin $margin
 
   set hold_cells [get_lib_cells */HB*]
-  set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_tready}]
+  set stream_inputs [get_ports m_axis_tready]
   unset_dont_use $hold_cells
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from $stream_inputs

@@ -32,29 +32,8 @@ repair_timing -setup
 report_repair 3_place $before_repair
 
 # Input port buffers
-# Sign-off wants a buffer between an input port and its logic, and the
-# repair leaves a port that drives one small gate as it is. Such a port gets
-# a buffer of its own, which legalization puts next to the port's gate.
-# Registers, buffers and inverters may load a port.
-set port_buffers 0
-foreach port [all_inputs -no_clocks] {
-  set net [[[block] findBTerm [get_full_name $port]] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set gates 0
-  foreach iterm [$net getITerms] {
-    if {![is_flop [$iterm getInst]] && ![passes_signal [$iterm getInst]]} {
-      incr gates
-    }
-  }
-  if {$gates > 0} {
-    insert_buffer -net [sta::db_to_sta_net $net] -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers
-    incr port_buffers
-  }
-}
-puts "Input ports given a buffer: $port_buffers"
+# The repair leaves a port that drives one small gate as it is.
+buffer_input_ports port_buffer 1
 
 # Legal placement
 detailed_placement

@@ -45,6 +45,9 @@ set asynchronous_masters {DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_L DFFASR
 # Power grid
 set rail_width 0.018
 set strap_pitch 5.4
+set strap_offset 0.3
+set rail_reach 2.7
+set end_pair_inset 0.3
 set supply_pin_layer M6
 
 # Placement
