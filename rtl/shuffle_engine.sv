@@ -15,7 +15,10 @@ module shuffle_engine
   input  logic                   s_axis_tvalid,
   output logic                   s_axis_tready,
   input  logic                   s_axis_tlast,
+  // tuser[1] is reserved and never read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]             s_axis_tuser,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Output stream
   output logic [255:0]           m_axis_tdata,
@@ -70,7 +73,7 @@ module shuffle_engine
   logic         station_s_axis_tvalid;
   logic [255:0] station_s_axis_tdata;
   logic         station_s_axis_tlast;
-  logic [1:0]   station_s_axis_tuser;
+  logic         station_s_axis_weight;
   logic         stream_s_axis_tvalid;
   logic         stream_s_axis_tready;
   logic         stream_m_axis_tvalid;
@@ -264,14 +267,14 @@ module shuffle_engine
   // The input stream's ports are registered here on the top's own tree, whose arrival the port
   // budgets count from, and reach the stream unit as a hop like any other link.
   link_station #(
-    .WIDTH (259)
+    .WIDTH (258)
   ) u_input_station (
     .clk       (core_clk),
     .rst_n     (link_rst_n),
     .in_valid  (station_s_axis_tvalid),
-    .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
+    .in_data   ({s_axis_tuser[0], s_axis_tlast, s_axis_tdata}),
     .out_valid (stream_s_axis_tvalid),
-    .out_data  ({station_s_axis_tuser, station_s_axis_tlast, station_s_axis_tdata})
+    .out_data  ({station_s_axis_weight, station_s_axis_tlast, station_s_axis_tdata})
   );
 
   // Stream unit
@@ -282,7 +285,7 @@ module shuffle_engine
     .s_axis_tvalid         (stream_s_axis_tvalid),
     .s_axis_tready         (stream_s_axis_tready),
     .s_axis_tlast          (station_s_axis_tlast),
-    .s_axis_tuser          (station_s_axis_tuser),
+    .s_axis_tuser          ({1'b0, station_s_axis_weight}),
     .m_axis_tdata          (m_axis_tdata),
     .m_axis_tvalid         (stream_m_axis_tvalid),
     .m_axis_tready         (stream_m_axis_tready),
