@@ -160,7 +160,7 @@ check-placed: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
 
 # Routed slack, router faults and electrical limits, against the pending list
 check-routed: $$(foreach level,$$(ROUTED_LEVELS),build/$$(level)/final.odb)
-	python3 scripts/check_routed.py $(foreach level,$(ROUTED_LEVELS),$(level)=build/$(level)/5_route.rpt)
+	python3 scripts/check_routed.py $(foreach level,$(ROUTED_LEVELS),$(level)=build/$(level)/$(call last_stage,$(level)).rpt)
 
 # Own checks
 OWN_DIR := build/own_checks

@@ -166,7 +166,7 @@ proc clock_figures {tap_buffer} {
   set figures [dict create]
   set tap_pin [clock_pin [output_iterm $tap_buffer]]
   set groups [dict create core [core_register_pins] station [station_register_pins] hub [hub_register_pins] \
-    cfg [cfg_register_pins]]
+    input [input_register_pins] cfg [cfg_register_pins]]
   foreach corner {slow fast} {
     dict set figures tap_${corner}_ps [format %.1f [clock_arrival $tap_pin $corner]]
     foreach inst [lsort -command compare_names [partition_insts]] {
@@ -234,7 +234,7 @@ proc clock_spokes {} {
   global tile_master stream_master
   set spokes [dict create trunk [named clock_trunk_*] stream [named clock_spoke_u_stream_*] \
     register [lindex [named clock_spoke_registers] 0] hub [lindex [named clock_spoke_hub] 0] \
-    gate [named clock_spoke_gate_*]]
+    gate [named clock_spoke_gate_*] input [lindex [named clock_spoke_input] 0]]
   foreach tile [instances_of $tile_master] {
     dict set spokes tiles [plain_name $tile] [lindex [named clock_spoke_[plain_name $tile]] 0]
   }
@@ -245,8 +245,9 @@ proc clock_spokes {} {
 proc hand_built_clock {} {
   set spokes [clock_spokes]
   set insts [concat [dict get $spokes trunk] [dict values [dict get $spokes tiles]] [dict get $spokes stream] \
-    [list [dict get $spokes register] [dict get $spokes hub]] [dict get $spokes gate]]
-  foreach first [list [dict get $spokes register] [dict get $spokes hub] [lindex [dict get $spokes gate] 0]] {
+    [list [dict get $spokes register] [dict get $spokes hub] [dict get $spokes input]] [dict get $spokes gate]]
+  foreach first [list [dict get $spokes register] [dict get $spokes hub] [lindex [dict get $spokes gate] 0] \
+      [dict get $spokes input]] {
     set insts [concat $insts [spoke_pads $first]]
   }
   return $insts
@@ -255,13 +256,13 @@ proc hand_built_clock {} {
 # Every buffer of the trunk and spokes takes the cell that brings its pins
 # nearest their arrivals at SS: the trunk's buffers one cell for the tile
 # pins, the buffer at the tap and each tile spoke its own, the stream spoke
-# one cell and its last buffer its own. The register, hub and gate spokes
-# take pads until their registers come nearest their arrivals. Given the
+# one cell and its last buffer its own. The register, hub, gate and input
+# spokes take pads until their registers come nearest their arrivals. Given the
 # spokes' offsets from the tile pins at FF, a spoke is held to its offset at
 # FF too. Returns the buffers that took another cell or were added.
 proc balance_spokes {{fast_offsets {}}} {
-  global tile_pin_arrival stream_pin_arrival register_arrival hub_register_arrival trunk_cells spoke_cells pad_cells \
-    tile_master stream_master
+  global tile_pin_arrival stream_pin_arrival register_arrival hub_register_arrival input_register_arrival \
+    trunk_cells spoke_cells pad_cells tile_master stream_master
   set spokes [clock_spokes]
   set before [dict create]
   foreach inst [hand_built_clock] {
@@ -291,15 +292,17 @@ proc balance_spokes {{fast_offsets {}}} {
   set gap [size_for_arrival [lindex $stream_spoke end] [list $stream_pin] $stream_targets $spoke_cells]
   puts [format "Stream spoke: %s, pin %.1f ps from its target" [lmap inst $stream_spoke {[$inst getMaster] getName}] $gap]
 
-  # Register, hub and gate spokes
-  set registers [dict create register [station_register_pins] hub [hub_register_pins] gate [cfg_register_pins]]
-  set targets [dict create register $register_arrival hub $hub_register_arrival gate $register_arrival]
-  foreach spoke {register hub gate} {
+  # Register, hub, gate and input spokes
+  set registers [dict create register [station_register_pins] hub [hub_register_pins] gate [cfg_register_pins] \
+    input [input_register_pins]]
+  set targets [dict create register $register_arrival hub $hub_register_arrival gate $register_arrival \
+    input $input_register_arrival]
+  foreach spoke {register hub gate input} {
     set first [lindex [dict get $spokes $spoke] 0]
     set pins [dict get $registers $spoke]
     set spoke_targets [spoke_targets $spoke [dict get $targets $spoke] $fast_offsets $tile_fast]
     if {$spoke eq "gate"} {
-      size_chain [dict get $spokes gate] $pins $spoke_targets $spoke_cells
+      size_chain [dict get $spokes $spoke] $pins $spoke_targets $spoke_cells
     } else {
       size_for_arrival $first $pins $spoke_targets $pad_cells
     }
@@ -326,21 +329,36 @@ proc is_hub_register {inst} {
   return [string match u_hub.* [$inst getName]]
 }
 
-# The hub's registers and the other core_clk registers of the top
-proc hub_register_pins {} {
+proc is_input_register {inst} {
+  return [string match u_input_station.* [$inst getName]]
+}
+
+# The core_clk registers whose instances pass a test
+proc core_register_pins_where {test} {
   set pins {}
   foreach pin [core_register_pins] {
-    if {[is_hub_register [sta::sta_to_db_inst [$pin instance]]]} {
+    if {[$test [sta::sta_to_db_inst [$pin instance]]]} {
       lappend pins $pin
     }
   }
   return $pins
 }
 
+# The input stream's station, by the ports under the stream unit
+proc input_register_pins {} {
+  return [core_register_pins_where is_input_register]
+}
+
+# The hub's registers and the other core_clk registers of the top
+proc hub_register_pins {} {
+  return [core_register_pins_where is_hub_register]
+}
+
 proc station_register_pins {} {
   set pins {}
   foreach pin [core_register_pins] {
-    if {![is_hub_register [sta::sta_to_db_inst [$pin instance]]]} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![is_hub_register $inst] && ![is_input_register $inst]} {
       lappend pins $pin
     }
   }
@@ -377,7 +395,8 @@ proc spoke_offsets {} {
   set tile_fast [mean_arrival [lmap tile [instances_of $tile_master] {clock_pin [$tile findITerm core_clk]}] fast]
   set stream_pin [clock_pin [[lindex [instances_of $stream_master] 0] findITerm core_clk]]
   set offsets [dict create stream [expr {[clock_arrival $stream_pin fast] - $tile_fast}]]
-  foreach {spoke pins} [list register [station_register_pins] hub [hub_register_pins] gate [cfg_register_pins]] {
+  foreach {spoke pins} [list register [station_register_pins] hub [hub_register_pins] gate [cfg_register_pins] \
+      input [input_register_pins]] {
     dict set offsets $spoke [expr {[mean_arrival $pins fast] - $tile_fast}]
   }
   return $offsets

@@ -65,9 +65,12 @@ set hub_spoke [clock_buffer clock_spoke_hub BUFx4_ASAP7_75t_L $port_net $tap]
 set hub_root [output_net $hub_spoke]
 set gate [clock_gate]
 set gate_clock [$gate findITerm CLK]
+set input_loads {}
 foreach iterm $register_loads {
   if {[is_hub_register [$iterm getInst]]} {
     $iterm connect $hub_root
+  } elseif {[is_input_register [$iterm getInst]]} {
+    lappend input_loads $iterm
   } elseif {$iterm ne $gate_clock} {
     $iterm connect $register_root
   }
@@ -81,6 +84,22 @@ set gate_place [list [microns [lindex [$gate getLocation] 0]] [microns [lindex [
 set gate_path [list $tap [list $tap_x [lindex $gate_place 1]] $gate_place]
 set gate_spoke [chain_along clock_spoke_gate BUFx4_ASAP7_75t_L $port_net $gate_path $gate_spoke_stages]
 $gate_clock connect [output_net [lindex $gate_spoke end]]
+
+# The input stream's station lies by its ports under the stream unit, some
+# 400 um from the tap but near the trunk's first stage, from which its spoke
+# is taken, with pads. The spoke's first buffer stands at the trunk's start:
+# placed at the station, its branch on the trunk's first net put the tile
+# pins 12 ps late once that net was routed again on the extracted wires, and
+# taken from the port's net it left the trunk too slow for the tile pins by
+# 23 ps. As a sink of the register tree it made that tree as
+# late as its farthest branch, and the builder held the hub and gated trees
+# back to match. A spoke of four stages from the tap, mostly wire, brought it
+# 12 ps after the other registers at FF, which the ports' hold paid for.
+set input_spoke [clock_buffer clock_spoke_input BUFx4_ASAP7_75t_L $port_net [lindex $trunk_path 0]]
+set input_root [output_net $input_spoke]
+foreach iterm $input_loads {
+  $iterm connect $input_root
+}
 detailed_placement
 
 # Register trees
@@ -89,8 +108,8 @@ detailed_placement
 set gated_net [[$gate findITerm GCLK] getNet]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 \
-  -clk_nets [list [$register_root getName] [$hub_root getName] [$gated_net getName]]
+clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 {*}$::clock_tree_options \
+  -clk_nets [list [$register_root getName] [$hub_root getName] [$gated_net getName] [$input_root getName]]
 
 # Trunk
 set trunk [chain_along clock_trunk BUFx12f_ASAP7_75t_L $port_net $trunk_path $trunk_stages]
@@ -101,6 +120,9 @@ foreach spoke [list $register_spoke $hub_spoke [lindex $gate_spoke 0]] {
   $input disconnect
   $input connect $tap_net
 }
+set input [lindex [input_iterms $input_spoke] 0]
+$input disconnect
+$input connect [output_net [lindex $trunk 0]]
 
 # Partition spokes
 foreach tile $tiles {
@@ -131,6 +153,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+port_budgets_by_corner
 report_stage 4_cts_before_repair core_clk [clock_figures $tap_buffer]
 
 # Setup and hold repair

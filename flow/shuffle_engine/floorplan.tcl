@@ -40,7 +40,7 @@ proc on_grid {value} {
 }
 set half_step [expr {$partition_grid / 2}]
 set west_stream [on_grid [expr {($die_width - $stream_width - $channel - 2 * $tile_width - $spine) / 2}]]
-set south_partitions [on_grid [expr {($die_height - $stream_height) / 2}]]
+set south_partitions [on_grid [expr {($die_height - $stream_height - $port_strip) / 2 + $port_strip}]]
 set west_tiles [on_grid [expr {$west_stream + $stream_width + $channel}]]
 set spine_left [expr {$west_tiles + $tile_width}]
 set east_tiles [expr {$spine_left + $spine + $half_step}]

@@ -21,8 +21,24 @@ source $flow_dir/shuffle_engine/scan_stitch.tcl
 # Sign-off wants a buffer between every switching port and the logic or
 # partition pin behind it. Each input port that reaches a register, a gate or
 # a partition pin gets one, and so does each output port.
+# The setup repair took 33 of them out again, so they keep their places and
+# cells.
 buffer_input_ports port_buffer 0
 buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set port_buffers {}
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[passes_signal [$iterm getInst]]} {
+      lappend port_buffers [sta::db_to_sta_inst [$iterm getInst]]
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "Port buffers held: [llength $port_buffers]"
 
 # Electrical repair
 # The functional constraints hold scan_en at 0, and the repair leaves the

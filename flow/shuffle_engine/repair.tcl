@@ -9,8 +9,10 @@
 # repairs its hold inside, by its hold budget on that pin, so it is left out
 # of the hold repair here. The input stream's ports meet the top's station,
 # and are repaired like any other input.
-# The tool include may give options of its own to the hold repair.
+# The tool include may give options of its own to the hold repair and the
+# tree builder.
 set ::hold_repair_options {}
+set ::clock_tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -27,4 +29,48 @@ proc repair_setup_and_hold {margin} {
   unset_path_exceptions -hold -from $stream_inputs
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $hold_cells
+}
+
+# Port budgets, corner by corner
+# Sign-off reads the port budgets in a session a corner, each from the
+# register nearest that corner's mean arrival. With both corners loaded, the
+# constraints take the one register nearest both means, which on the first
+# layout with the input stream's station stood 18.5 ps before the mean at FF,
+# and the hold repair then padded the ports for a stricter budget than
+# sign-off's. We take the budgets' latest arrivals again from the register
+# nearest the SS mean, and their earliest from the one nearest the FF mean.
+proc nearest_mean {pins corner} {
+  set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set nearest ""
+  foreach pin $pins arrival $arrivals {
+    if {$nearest eq "" || abs($arrival - $mean) < $gap} {
+      set nearest $pin
+      set gap [expr {abs($arrival - $mean)}]
+    }
+  }
+  return $nearest
+}
+
+proc port_budgets_by_corner {} {
+  set references [dict create]
+  foreach {domain pins} [list core [core_register_pins] cfg [cfg_register_pins]] {
+    foreach {bound corner} {max slow min fast} {
+      dict set references $domain $bound [get_full_name [nearest_mean $pins $corner]]
+    }
+  }
+  set constraints [open $::env(SDC_FILE)]
+  set lines [split [read $constraints] \n]
+  close $constraints
+  set applied 0
+  foreach line $lines {
+    if {[regexp {^set \w+ \[get_ports } $line]} {
+      uplevel #0 $line
+    } elseif {[regexp {^(set_(?:input|output)_delay) \{\*\}\$(core|cfg)_outside -(max|min) (.*)$} $line -> command domain bound rest]} {
+      set reference [list -clock ${domain}_clk -reference_pin [dict get $references $domain $bound]]
+      uplevel #0 "$command $reference -$bound $rest"
+      incr applied
+    }
+  }
+  puts "Port budgets taken again corner by corner: $applied constraints, references $references"
 }

@@ -31,6 +31,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # Without -allow_congestion the router stops on overflow, and so does the stage.
 global_route -congestion_report_file $build_dir/5_1_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
+port_budgets_by_corner
 report_stage 5_1_global_route_before_repair core_clk [clock_figures $tap_buffer]
 
 # Repair on the global routes
@@ -132,6 +133,7 @@ write_verilog $build_dir/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+port_budgets_by_corner
 report_stage 5_route core_clk [dict merge [clock_figures $tap_buffer] [dict create \
   runtime_s [expr {[clock seconds] - $stage_start}] detailed_route_s $route_runtime \
   router_violations $router_violations unrouted_nets $unrouted_nets antenna_violations $antenna_violations]]

@@ -1,8 +1,11 @@
 # Shuffle engine top settings
 
 # Outline
-set die_width 428.328
-set die_height 356.94
+set die_width 433.188
+set die_height 360.99
+# Rows added under the partitions, on top of the margins, for the input
+# stream's station and the port buffers between the stream unit and its ports
+set port_strip 4.05
 set core_margin 1.08
 set channel 12.0
 set spine 24.0
@@ -57,6 +60,12 @@ set register_arrival 470.0
 # on some 240 tile inputs behind the hub with it at 455 ps. At 462 ps both
 # directions of the hub hop kept 12 ps of hold or more at FF.
 set hub_register_arrival 462.0
+# The input stream's station stands 15 ps before the other registers, inside
+# the window. Its ports' earliest arrival counts from the registers' mean, and
+# the derates fall on both clock paths with no common path credited, so a
+# station at the mean took two delay cells a port at FF, 7.4% to 8.9% of the
+# top's cell area.
+set input_register_arrival 455.0
 set trunk_stages 4
-set stream_spoke_stages 2
+set stream_spoke_stages 3
 set gate_spoke_stages 2

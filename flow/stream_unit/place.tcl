@@ -32,8 +32,13 @@ repair_timing -setup
 report_repair 3_place $before_repair
 
 # Input port buffers
-# The repair leaves a port that drives one small gate as it is.
+# The repair leaves a port that drives one small gate as it is. A later
+# repair cut into m_axis_tready's net ahead of its buffer, so the port nets
+# of the buffers are held as they are.
 buffer_input_ports port_buffer 1
+foreach buffer [get_cells -quiet port_buffer_*] {
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+}
 
 # Legal placement
 detailed_placement
