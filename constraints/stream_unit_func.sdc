@@ -39,7 +39,11 @@ set input_min 50
 
 # m_axis_tready and the scan inputs come straight from the top's ports, whose earliest arrival
 # is the top's mean, so we repair their hold here. The input stream comes from the top's station
-# at its ports, like the other links.
+# right under our pins, which is clocked 15 ps before the top's mean, so its window is -30 to
+# 150 ps. Its hold is repaired here rather than at the top, since 258 delay cells weigh far more
+# in the top's small cell area than in ours.
+set stream_input_min -30
+set stream_input_max 150
 set ready_input_min 0
 set scan_input_min 10
 set output_max [expr {741 - 180}]
@@ -52,8 +56,8 @@ set output_min -25
 
 # Input stream
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}]
-set_input_delay {*}$core_outside -max $input_max $stream_inputs
-set_input_delay {*}$core_outside -min $input_min $stream_inputs
+set_input_delay {*}$core_outside -max $stream_input_max $stream_inputs
+set_input_delay {*}$core_outside -min $stream_input_min $stream_inputs
 set_input_delay {*}$core_outside -max $input_max [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min $ready_input_min [get_ports m_axis_tready]
 
