@@ -128,7 +128,9 @@ signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory check-top-ir
 	$(MAKE) --no-print-directory check-scan check-exchange check-xprop
 
-signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS))
+# The top's sign-off reads the partitions' views of every corner, the typical one too, which the
+# top's layout does not need.
+signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS)) views
 
 # Each level is judged on its routed layout. The top's levels check reads the partitions' reports.
 signoff-%: build/%/final.odb

@@ -41,13 +41,15 @@ set_dont_touch $port_buffers
 puts "Port buffers held: [llength $port_buffers]"
 
 # Electrical repair
-# The functional constraints hold scan_en at 0, and the repair leaves the
-# loads of a constant net as they are. We lift the case for the repair, so
-# that scan_en gets its buffer tree, and set it again after.
+# The functional constraints hold scan_en and test_mode at 0, and the repair
+# leaves the loads of a constant net as they are. We lift the case for the
+# repair, so that both get their buffer trees, and set it again after. With
+# test_mode left out, its port buffer drove the four tiles' pins with a slew
+# of 341 ps at SS, over the 320 ps limit.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair
 set before_repair [timing_figures]
