@@ -141,10 +141,10 @@ route_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_route.tcl
 top_stage_scripts = $(if $(filter $(1),$(PARTITIONS)),,flow/$(1)/clock_spokes.tcl flow/$(1)/repair.tcl $(LAYOUT_HOOKS))
 cts_inputs = $(call corner_setup_scripts,$(1)) $(call cts_script,$(1)) $(call top_stage_scripts,$(1)) flow/common/draw.tcl
 route_inputs = $(call corner_setup_scripts,$(1)) $(call route_script,$(1)) $(call top_stage_scripts,$(1)) \
-	flow/common/draw.tcl flow/common/stream_gds.py $(if $(filter $(1),$(ECO_LEVELS)),flow/common/partition_eco.tcl)
+	flow/common/draw.tcl flow/common/stream_gds.py $(if $(filter $(1),$(ECO_LEVELS)),flow/common/eco.tcl)
 
 # Levels whose routed database takes an ECO round on the extracted wires, and the last stage report of a level
-ECO_LEVELS := stream_unit
+ECO_LEVELS := stream_unit shuffle_engine
 last_stage = $(if $(filter $(1),$(ECO_LEVELS)),6_eco,5_route)
 
 # GDS of a routed level, with the partitions' GDS placed in it at the top by their abstracts
@@ -163,7 +163,7 @@ build/$(1)/4_cts.odb: build/$(1)/4_cts.sha256 build/$(1)/3_place.odb
 
 build/$(1)/final.odb: build/$(1)/5_route.sha256 build/$(1)/4_cts.odb
 	$(call layout_env,$(1)) $(call run_layout,$(call route_script,$(1)),build/$(1)/5_route.log)
-	$(if $(filter $(1),$(ECO_LEVELS)),$(call layout_env,$(1)) $(call run_layout,flow/common/partition_eco.tcl,build/$(1)/6_eco.log))
+	$(if $(filter $(1),$(ECO_LEVELS)),$(call layout_env,$(1)) $(call run_layout,flow/common/eco.tcl,build/$(1)/6_eco.log))
 	$(call draw,$(1),5_route)
 	$(if $(filter $(1),$(PARTITIONS)),$(call stream_gds,$(1)))
 

@@ -1,4 +1,4 @@
-# Partition ECO on the routed database: slew and load on the extracted wires
+# ECO on the routed database: slew and load on the extracted wires
 source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/stage_report.tcl
@@ -21,7 +21,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # has two cycles, so no timing repair looked at those nets after placement,
 # and the flow's own figures on the global routes were under the limit. The
 # repair here works on the extracted wires, to 80% of the limits, and the
-# nets of the cells that it adds, changes or moves are routed anew.
+# nets of the cells that it adds, changes or moves are routed anew. At the
+# top, test_mode's port buffer drove the pins of all five partitions with a
+# slew of 341 ps, which the repairs before had not seen on a constant net.
 report_stage 6_eco_before_repair core_clk
 remove_fillers
 global_route -start_incremental
