@@ -50,3 +50,18 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 14_top_hold_cells_and_drop,global_route,stream_unit,,,,-92.9,,0.8,,,
 14_top_hold_cells_and_drop,global_route,stream_unit,42081,,,-59.6,-403.6,4.3,,,6760.6
 14_top_hold_cells_and_drop,global_route,stream_unit,42778,,,-47.9,-2796.5,0.3,,,6847.3
+15_input_station_and_stream_closure,global_route,stream_unit,,,,-17.6,,,,,
+15_input_station_and_stream_closure,global_route,stream_unit,,,,-32.3,-1659.5,3.3,,,
+15_input_station_and_stream_closure,placement,stream_unit,40749,,,-1.0,,,,,6842.4
+15_input_station_and_stream_closure,clock_tree,stream_unit,41791,,,6.9,0.0,3.1,,,6822.7
+15_input_station_and_stream_closure,global_route,stream_unit,42508,,,-17.3,-66.4,1.2,,,6868.6
+15_input_station_and_stream_closure,route,stream_unit,42508,,,-2.8,-2.8,1.2,,0,6868.6
+15_input_station_and_stream_closure,eco,stream_unit,42521,,,-2.8,-2.8,1.3,,0,6869.5
+15_input_station_and_stream_closure,route,compute_tile,37907,,,7.9,0.0,5.2,,0,5796.9
+15_input_station_and_stream_closure,route,shuffle_engine,4588,,,-12.2,-109.5,-16.3,,0,
+15_input_station_and_stream_closure,route,shuffle_engine,4479,,,0.0,0.0,-13.7,,0,
+15_input_station_and_stream_closure,route,shuffle_engine,4447,,,-13.4,,-17.6,,0,
+15_input_station_and_stream_closure,route,shuffle_engine,,,,-6.8,,-11.8,,0,
+15_input_station_and_stream_closure,clock_tree,shuffle_engine,4127,,,5.0,0.0,-21.7,,,636.8
+15_input_station_and_stream_closure,global_route,shuffle_engine,4228,,,20.4,0.0,-22.5,,0,646.3
+15_input_station_and_stream_closure,route,shuffle_engine,4230,,,14.5,0.0,-23.7,,0,646.8
