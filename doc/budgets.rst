@@ -12,9 +12,9 @@ A partition output must reach its pin within 180 ps of the mean arrival, which i
 delay of 741 - 180 = 561 ps, and an input reaches the pin at most 500 ps after the mean. The top's
 wires and its link station take the rest of the 741 ps period. For hold, the compute tile repairs
 its station-fed inputs down to 10 ps after the mean at FF, and the stream unit down to 50 ps. The
-input stream, ``m_axis_tready`` and the stream unit's scan inputs come straight from the top's
-ports, whose earliest arrival is the top's mean, so the stream unit repairs their hold, by budgets
-taken from flat timing (see Rebudgeting). An output must hold until 25 ps after
+input stream comes from the top's station at its ports (see Rebudgeting). ``m_axis_tready`` and the
+stream unit's scan inputs come straight from the top's ports, whose earliest arrival is the top's
+mean, so the stream unit repairs their hold, by budgets taken from flat timing (see Rebudgeting). An output must hold until 25 ps after
 the mean. The top's station register is clocked up to 25 ps after the mean and needs up to 20 ps
 of hold at its D pin, so the top's wire and the delay cells in front of the station give the other
 20 ps. Uncertainty (22 ps setup, 10 ps hold) and the 5% derates come on top of these figures.
@@ -32,7 +32,7 @@ Partition        Port group                                      Dir   Setup bud
 ``compute_tile`` ``exchange_in_*``                               in    500 ps         10 ps
 ``compute_tile`` ``exchange_out_*``                              out   180 ps         25 ps
 ``compute_tile`` ``result_*``                                    out   180 ps         25 ps
-``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    460 ps         -15 ps
+``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    150 ps         -30 ps
                  ``_tuser``
 ``stream_unit``  ``m_axis_tready``                               in    500 ps         0 ps
 ``stream_unit``  ``s_axis_tready``, ``m_axis_*``                 out   180 ps         25 ps
@@ -173,9 +173,19 @@ that already met hold (run record 14), so the budgets of the hops into the tiles
 again for that. The input stream's hold at the top stays open. Its budget counts from the top's
 register mean, and at FF the stream unit's registers come about 60 ps after that mean, because
 the stream spoke and the stream unit's SLVT tree lose less of their delay from SS to FF than the
-other sink paths. The stream unit repairs the input stream down to -15 ps with RVT delay cells,
-which give 62 ps at FF for 200 ps at SS and leave 3.8 ps of setup. A build that repaired it to
+other sink paths. The stream unit repaired the input stream down to -15 ps with RVT delay cells,
+which give 62 ps at FF for 200 ps at SS and left 3.8 ps of setup. A build that repaired it to
 -50 ps with SLVT delay cells missed setup on the global routes on other paths (run record 14).
+
+The top therefore registers the input stream in a station at its ports (run record 15). The
+ports' hold is then the top's own, against a register on its own tree. The station stands right
+under the stream unit's pins and is clocked ahead of the other registers, about 45 ps at FF, so
+the stream unit takes the hop with a window of its own, -30 ps to 150 ps, and repairs its hold
+inside, where 259 delay cells weigh far less than in the top's small cell area. The top meets the
+earliest arrival with no delay cells, but its station drives the pins through small inverters
+that arrive up to 274 ps after the mean at SS, past the 150 ps budget (a pending row): the top
+times that hop against the stream unit's timing view, which it meets by 111 ps, and flat setup
+on the hop meets.
 
 The numbers stand in the SDCs of both modes (``input_max``, ``input_min``, ``output_max``,
 ``output_min`` and the two ``set_clock_latency`` lines) and in the ``[[timing.port]]`` entries

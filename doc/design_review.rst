@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each fault below was shown with its failing case and the plan
-was changed. A second review of the plan found the four cases at the end. The last column names
+was changed. A second review of the plan found the next four cases. The last four rows come from a
+review of the input stream's station, which the top gained after its sign-off run found the first
+of them, and which was reviewed cycle by cycle against the RTL before its layout. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the fix; where that run has not
 been made yet, the column says so.
 
@@ -56,4 +58,16 @@ handshake outputs                         setup window on ``s_axis_tready``.    
                                                                                                  follows one cycle later.
 Both resets stopped ``cfg_clk``, so the   Power-up with both resets low and ``irq``     high     The toggle register runs through the common     run ``both_resets``
 register file and ``irq`` were not reset  flop at 1.                                             reset and is cleared once when it ends.
+Input stream's hold at the top had no     Top sign-off at FF: -39.1 ps on 262 input-    high     The top registers the input stream in a station run ``stalls``; top sign-off slack
+room                                      stream paths, since the stream unit's                  at its ports; the stream unit's skid buffer     (run record 15)
+                                          registers come 60 ps after the top's mean              takes three beats.
+                                          and its delay cells left 3.8 ps of setup.
+Stream unit's pin timing not stated       A standard source driving the changed input   low      The interface specification states that the     review only
+after the station                         logic straight lost its first beat.                    stream unit takes a beat one cycle after ready.
+Station registered a reserved bit         ``s_axis_tuser[1]`` took a flop that nothing  low      The station is 258 bits wide; the stream        top sign-off structure and design
+                                          reads.                                                 unit's pin for the bit is tied low.             checks (run record 15)
+Settings of a strip of another shape      Settings for the strip after B written once   medium   The integration notes say to write them after   review only
+could be overwritten                      B's first beat is taken: B, waiting for the            ``STATUS`` bit 1 rises for the current strip.
+                                          branch to drain, takes them instead of its
+                                          own.
 ========================================= ============================================= ======== =============================================== =======================================

@@ -21,8 +21,8 @@ Level              Cells   Cell area    Macro area   Core (um)      Die (um)    
                                                      166.32
 ``stream_unit``    36,246  5,349.8      11,235.8     77.17 x        79.33 x 348.96    62.0%
                                                      346.80
-``shuffle_engine`` 1,972   about 318    partitions   426.17 x       428.33 x 356.94   86.2%
-                                                     354.78                           (placed)
+``shuffle_engine`` 1,972   about 318    partitions   431.03 x       433.19 x 360.99   84.3%
+                                                     358.83                           (placed)
 ================== ======= ============ ============ ============== ================= ===========
 
 Three things fix the shapes. The stream unit holds two stacks of four 84 um SRAMs, so its column
@@ -94,23 +94,28 @@ Top
 ========== ================ ================= =========== ================
 Instance   Master           Lower left (um)   Orientation Inner edges
 ========== ================ ================= =========== ================
-u_stream   ``stream_unit``  5.280, 3.984      R0          east
-u_tile0    ``compute_tile`` 96.576, 3.984     R0          north, east
-u_tile1    ``compute_tile`` 271.800, 3.984    MY          north, west
-u_tile2    ``compute_tile`` 96.576, 184.440   MX          south, east
-u_tile3    ``compute_tile`` 271.800, 184.440  R180        south, west
+u_stream   ``stream_unit``  7.728, 8.016      R0          east
+u_tile0    ``compute_tile`` 99.024, 8.016     R0          north, east
+u_tile1    ``compute_tile`` 274.248, 8.016    MY          north, west
+u_tile2    ``compute_tile`` 99.024, 188.472   MX          south, east
+u_tile3    ``compute_tile`` 274.248, 188.472  R180        south, west
 ========== ================ ================= =========== ================
 
-The spine runs from x = 247.776 to 271.800 um. The channel between the stream unit and the tiles
+The spine runs from x = 250.224 to 274.248 um. The channel between the stream unit and the tiles
 is 11.970 um and the row channel 11.976 um. The four inner corners meet at the middle of the
 spine, where placement puts the exchange hub, and the link stations fill the row channel between
 the stream unit's link pins and the hub. The register file, divider and synchronizers end up at
 the spine's south end next to their pins.
 
 Every port is on the south edge (M5): ``core_clk`` 2 um from the southwest corner, both streams
-under the stream unit (5.3 to 84.6 um), the test ports under the east end of
-tile 0 (230.8 to 235.8 um), and the control port, resets, ``irq`` and ``cfg_phase`` at the south
-end of the spine (241.8 to 261.4 um).
+under the stream unit (7.8 to 84.9 um), the test ports under the east end of
+tile 0 (233.3 to 238.2 um), and the control port, resets, ``irq`` and ``cfg_phase`` at the south
+end of the spine (244.2 to 263.7 um).
+
+The partitions stand 8.016 um above the south edge and 3.99 um below the north edge. The 15
+extra rows under them hold the input stream's station and the port buffers right under the
+stream unit's pins, where the top had no rows before. The outline grew by those rows, and by
+1.2 times as much in width, to keep 1.2:1.
 
 The channels, the spine and the strips along the die edges hold the top's rows. Rows under 14 um
 get no taps from the stock tap step, so the floorplan adds one to every row piece that is left
@@ -150,7 +155,9 @@ Level              Layer  Use               Width (um)   Pitch     Notes
 ================== ====== ================= ============ ========= =====================================
 partitions         M1, M2 rails             0.018        0.54
 partitions         M5     straps            0.12         5.4       2.7 in the compute tile; over the
-                                                                   SRAMs 5.0, inside their M4 supply bars
+                                                                   SRAMs 5.0, inside their M4 supply
+                                                                   bars; a pair at each row end of the
+                                                                   stream unit over 2.7 um from a strap
 partitions         M6     straps, pins      0.288        5.4       the supply pins of the block
 top                M1, M2 rails             0.018        0.54      in the spine and channels
 top                M5, M6 straps            0.12, 0.288  5.4       cut at the partitions

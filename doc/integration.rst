@@ -33,9 +33,12 @@ Software sequence
 #. Write ``STRIP_WIDTH`` and ``STRIP_CTRL`` (edge flags and unit) for the first strip.
 #. Send the strip row by row, ``W + 2`` pixels a row with the two halo columns, and ``tlast`` on
    the last beat of the last row.
-#. Write the settings of the next strip any time after the first pixel of the current strip has
-   been taken, and at least 16 core cycles before the next strip's first beat. A strip of the same
-   width and unit that follows at once continues at the full rate.
+#. Write the settings of the next strip any time after the current strip has been taken into the
+   branch, which ``STATUS`` bit 1 shows as it rises for that strip, and at least 16 core cycles
+   before the next strip's first beat. A strip of the same width and unit that follows at once
+   continues at the full rate. A strip of another width or unit is taken in only once the branch
+   has drained, about 80 core cycles after the padding row, and reads the settings then, so they
+   must not change before ``STATUS`` bit 1 rises for it.
 #. ``IRQ_STATUS`` bit 0 reports each strip whose last output has left.
 
 Views handed off

@@ -316,7 +316,10 @@ top's names, ``feed0_*`` to ``feed3_*`` and ``result0_*`` to ``result3_*`` (the 
 signals above, seen from the other end), the settings ``cfg_width[7:0]``, ``cfg_left_edge``,
 ``cfg_right_edge``, ``cfg_unit[2:0]`` and ``cfg_weight_unit[2:0]``, the status outputs
 ``status_busy``, ``status_strip_open``, ``status_weight_load``, ``status_strip_done`` and
-``status_weight_done`` (one-cycle pulses), and the same test ports as a tile.
+``status_weight_done`` (one-cycle pulses), and the same test ports as a tile. The input stream
+reaches it from the top's station, one cycle after the top's ports, so a beat at its input-stream
+pins is taken when ``s_axis_tvalid`` is high there and its ``s_axis_tready`` was high in the cycle
+before. Its ``s_axis_tuser[1]`` pin is tied low.
 
 Every partition port is driven by a register or goes straight into one.
 

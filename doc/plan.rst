@@ -70,6 +70,9 @@ every stage keeps one fixed schedule within the slot whatever the input does. A 
 only when the output buffer has a credit for the output that it releases, so ``m_axis_tready``
 stops admission and never the branch. ``s_axis_tready`` is a register fed by a skid buffer,
 because the 400 ps input and 370 ps output budgets leave no room for a path from one to the other.
+The top registers the input stream in a station at its ports, on its own clock tree, and the
+stream unit captures it again by its pins. A beat taken under ``s_axis_tready`` therefore reaches
+the skid buffer three edges later, and the skid buffer holds three beats.
 
 Inside a tile, the three weight memories are read at address ``unit * 8 + j`` in the same cycle,
 and every stage processes its channel pair ``j`` at the same phase of the slot, taking from that
@@ -195,7 +198,12 @@ The top's trunk runs from the pin at the southwest corner to one tap at the hub.
 spokes of matched delay go to each tile's clock pin, to the stream unit's clock pin and to the
 top's own station clusters. Only the trunk, about 200 ps, is common to two partitions, so about
 280 ps of every sink path is uncommon, and 5% OCV on it costs about 28 ps on every path between
-partitions.
+partitions. The input stream's station is the one exception: it stands by the clock pin, some
+400 um from the tap, and takes a spoke of its own off the trunk's first stage, built of short
+buffers. It is aimed 15 ps before the other registers at SS, and comes about 45 ps before them
+at FF. Its ports' earliest arrival counts from the registers' mean, and the derates fall on both
+clock paths with no common path credited, so a station at the mean needed a delay cell or two on
+every port.
 
 =============================== ======================== ======================
 Sinks                           Arrival at partition pin Arrival at the sinks
@@ -203,6 +211,7 @@ Sinks                           Arrival at partition pin Arrival at the sinks
 tile registers                  220 ps                   470 +/- 25 ps
 stream unit registers           290 ps                   470 +/- 25 ps
 top stations and port registers                          470 +/- 25 ps
+input stream station                                     455 +/- 10 ps
 SRAM clock pins, every level                             425 +/- 15 ps
 ``cfg_clk`` registers                                    470 +/- 40 ps
 =============================== ======================== ======================
@@ -265,4 +274,10 @@ exchange hub arm only after 16 reset cycles, the minimum reset length, since the
 command's netlist simulation of the routed top failed from random start states in which the
 reset stations held ``rst_n`` low for a cycle before the real reset (commit ``74d6e4b``, run record
 14). Synthesis drops these checks, so every netlist is unchanged.
+
+A second change (commit ``c8e2b6a``, run record 15) added the station on the input stream's ports
+above. The top's sign-off run timed hold on the input stream at -39.1 ps at FF, because the ports'
+earliest arrival counts from the mean of the top's registers and the stream unit's capture
+registers come about 60 ps after it at FF. The same commit added an assertion on the bypass
+SRAMs' write data, which their two-cycle timing exception rests on.
 

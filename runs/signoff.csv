@@ -27,7 +27,7 @@ shuffle_engine,synth_cells,1984
 shuffle_engine,timed_endpoints,6394
 shuffle_engine,wire_length_um,110557
 stream_unit,bench_cycles_per_pixel,8
-stream_unit,cell_area_um2,6868.58
+stream_unit,cell_area_um2,6869.53
 stream_unit,core_area_um2,26751.9
 stream_unit,die_area_um2,27681.6
 stream_unit,excepted_endpoints,2048
@@ -35,8 +35,8 @@ stream_unit,exceptions,4
 stream_unit,hold_slack_ns,0.001241
 stream_unit,multicycles,3
 stream_unit,period_ns,0.741
-stream_unit,power_mw,93.4815
-stream_unit,setup_slack_ns,0.010053
+stream_unit,power_mw,93.487
+stream_unit,setup_slack_ns,0.01007
 stream_unit,synth_cells,35170
 stream_unit,timed_endpoints,46176
-stream_unit,wire_length_um,556391
+stream_unit,wire_length_um,556363
