@@ -269,7 +269,7 @@ branches at every level (the sign-off command's coverage check), and the mutants
 of 30 and 20 of 20. From here on, an RTL change needs a reason from a report, a review or a
 failing test, and its commit names it.
 
-One change has been made since. The RTL's own simulation checks in the stream unit and the
+Three changes have been made since. The RTL's own simulation checks in the stream unit and the
 exchange hub arm only after 16 reset cycles, the minimum reset length, since the sign-off
 command's netlist simulation of the routed top failed from random start states in which the
 reset stations held ``rst_n`` low for a cycle before the real reset (commit ``74d6e4b``, run record
@@ -279,5 +279,6 @@ A second change (commit ``c8e2b6a``, run record 15) added the station on the inp
 above. The top's sign-off run timed hold on the input stream at -39.1 ps at FF, because the ports'
 earliest arrival counts from the mean of the top's registers and the stream unit's capture
 registers come about 60 ps after it at FF. The same commit added an assertion on the bypass
-SRAMs' write data, which their two-cycle timing exception rests on.
+SRAMs' write data, which their two-cycle timing exception rests on. A review of the station then
+found that it registered the reserved ``s_axis_tuser[1]``, which commit ``b975cc1`` left out.
 

@@ -139,3 +139,39 @@ The stream unit ran whole before the ECO round (43 minutes, 4 threads)::
 
 Its drop fell from 1.00% and 1.08% (run record 12) to 0.55% and 0.52%, and its port buffers
 pass, so its pending rows for them were taken out. Setup met by 10.1 ps and hold by 1.2 ps at FF.
+
+After the ECO round the stream unit ran whole again (47 minutes, 4 threads, beside a CI run)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2847 s
+    figures: ... cell_area_um2=6869.5 power_mw=93.487 period_ns=0.741 setup_slack_ns=0.01007
+      hold_slack_ns=0.001241 timed_endpoints=46176 exceptions=4 excepted_endpoints=2048 multicycles=3
+    SIGNOFF PASS stream_unit: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+      faults, record
+
+Its figures were written to ``runs/signoff.csv`` (``--record``).
+
+A first whole run of the top on the build before its ECO round was stopped after 11 minutes,
+since it had read the slew on ``test_mode`` (341 ps at the four tiles' pins, against 320 ps) and
+hold at FF on ``m_axis_tready`` (-25.9 ps against the stream unit's view). The top's placement now
+lifts the case on ``test_mode`` for its electrical repair, and the top takes the ECO round too,
+which put two buffers on that net; the next whole run is below.
+
+Flat timing and CI
+------------------
+
+``make check-hierarchy`` on the flow's final netlists and parasitics: setup met in every group
+(worst +9.9 ps, inside the stream unit at SS); hold met in every group but the ports, where 9
+paths from ``m_axis_tready`` into the stream unit's output registers miss by up to 2.6 ps at FF
+in both modes; the top's hops into the stream unit +4.5 ps, the stream unit itself +2.0 ps.
+``core_clk`` insertion 520.2 ps at SS, ``cfg_clk`` 525.1 ps, skew over the hierarchy 65.6 ps at
+SS and 100.9 ps at FF. Hold cells: tile 1.13%, stream unit 1.75%, top 5.54%; SLVT 2.9%, 2.9%,
+1.7%. The stream unit's result links arrive 32.1 to 37.1 ps after the mean at FF against 50 ps,
+and the input stream 239.4 ps after it at SS against 150 ps, with flat timing on both hops met.
+
+A clean ``.ci/run`` in a fresh clone of commit ``08cba3a`` passed 16 of 16 steps in 31.3 minutes,
+and its stage reports of the three levels equal ours but for run times. An earlier CI run failed
+its mutants step, because that run's simulation was stopped by hand along with a sign-off run,
+and its budget check, on a clone updated during the run.
