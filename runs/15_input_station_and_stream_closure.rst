@@ -157,7 +157,28 @@ A first whole run of the top on the build before its ECO round was stopped after
 since it had read the slew on ``test_mode`` (341 ps at the four tiles' pins, against 320 ps) and
 hold at FF on ``m_axis_tready`` (-25.9 ps against the stream unit's view). The top's placement now
 lifts the case on ``test_mode`` for its electrical repair, and the top takes the ECO round too,
-which put two buffers on that net; the next whole run is below.
+which put two buffers on that net. The next whole run of the top, on the build of commit
+``9699c1e`` with both partitions as signed off, ended in 73 minutes (DRC 4361 s)::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        44 of 48 items passed
+            fail hold/func/FF: -0.028672 ns (at least 0), m_axis_tready to u_stream/m_axis_tready;
+              5 of 3394 endpoints miss
+            fail hold/func/TT: -0.001736 ns (at least 0), m_axis_tready to u_stream/m_axis_tready;
+              1 of 3394 endpoints miss
+    OPEN  ir           1 of 2 items passed
+            drop/VDD 1.7923 % (at most 2), 12.5 mV at u_tile3 (349.845, 273.988)
+            fail drop/VSS: 2.3871 % (at most 2), 16.7 mV at u_tile0 (174.624, 90.596)
+    PASS  drc          3 of 3 items passed, 4361 s
+    PASS  levels       2 of 2 items passed
+    figures: ... cell_area_um2=646.94 power_mw=437.98 setup_slack_ns=0.018292 hold_slack_ns=-0.028672
+    SIGNOFF OPEN shuffle_engine (not signed off): 27 passed; open: ir, slack
+
+Both open items stand on the pending list. The port buffers, the input stream's hold and the
+levels check now pass. The command's drop, tried again on this layout, reads 1.79% on VDD, under
+the 2.0% share, and 2.39% on VSS; the tool row stays for VSS, with our own analysis standing in
+(``make check-top-ir``: 0.348% on VDD and 0.376% on VSS, at the same nodes as the command's worst).
+The mutants check caught 27 of 30 and 20 of 20.
 
 Flat timing and CI
 ------------------
@@ -175,3 +196,13 @@ A clean ``.ci/run`` in a fresh clone of commit ``08cba3a`` passed 16 of 16 steps
 and its stage reports of the three levels equal ours but for run times. An earlier CI run failed
 its mutants step, because that run's simulation was stopped by hand along with a sign-off run,
 and its budget check, on a clone updated during the run.
+
+Not done
+--------
+
+Hold on ``m_axis_tready`` at the top stays open: the port reaches the stream unit without a
+station, and a station there needs a skid buffer on the stream unit's output side, an RTL change
+that this run did not make. The ECO script repeats the routed-net and violation counting of the
+partition and top route scripts, as those repeat each other; that duplication is not yet taken
+out. ``make check-hierarchy`` was run on the flow's final netlists and parasitics, not on the
+sign-off command's, which come from the same layouts.

@@ -65,3 +65,4 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 15_input_station_and_stream_closure,clock_tree,shuffle_engine,4127,,,5.0,0.0,-21.7,,,636.8
 15_input_station_and_stream_closure,global_route,shuffle_engine,4228,,,20.4,0.0,-22.5,,0,646.3
 15_input_station_and_stream_closure,route,shuffle_engine,4230,,,14.5,0.0,-23.7,,0,646.8
+15_input_station_and_stream_closure,eco,shuffle_engine,4232,,,14.6,0.0,-23.7,,0,646.9

@@ -13,19 +13,19 @@ compute_tile,synth_cells,35339
 compute_tile,timed_endpoints,31894
 compute_tile,wire_length_um,295629
 shuffle_engine,bench_cycles_per_pixel,8
-shuffle_engine,cell_area_um2,464.519
-shuffle_engine,core_area_um2,151196
-shuffle_engine,die_area_um2,152887
+shuffle_engine,cell_area_um2,646.944
+shuffle_engine,core_area_um2,154666
+shuffle_engine,die_area_um2,156377
 shuffle_engine,excepted_endpoints,28
 shuffle_engine,exceptions,6
-shuffle_engine,hold_slack_ns,-0.039105
+shuffle_engine,hold_slack_ns,-0.028672
 shuffle_engine,max_delays_ns,0.741
 shuffle_engine,period_ns,0.741
-shuffle_engine,power_mw,343.209
-shuffle_engine,setup_slack_ns,0.025938
-shuffle_engine,synth_cells,1984
-shuffle_engine,timed_endpoints,6394
-shuffle_engine,wire_length_um,110557
+shuffle_engine,power_mw,437.975
+shuffle_engine,setup_slack_ns,0.018292
+shuffle_engine,synth_cells,2503
+shuffle_engine,timed_endpoints,7430
+shuffle_engine,wire_length_um,128548
 stream_unit,bench_cycles_per_pixel,8
 stream_unit,cell_area_um2,6869.53
 stream_unit,core_area_um2,26751.9
