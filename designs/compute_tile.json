@@ -47,6 +47,7 @@
       "rtl/link_station.sv",
       "rtl/reset_control.sv",
       "rtl/reset_station.sv",
+      "rtl/skid_station.sv",
       "rtl/shuffle_engine.sv",
       "tb/shuffle_ref_pkg.sv",
       "tb/port_checker.sv",

@@ -30,6 +30,7 @@
     "rtl/link_station.sv",
     "rtl/reset_control.sv",
     "rtl/reset_station.sv",
+    "rtl/skid_station.sv",
     "rtl/shuffle_engine.sv"
   ],
   "inc": [],

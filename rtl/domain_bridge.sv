@@ -1,8 +1,10 @@
 // Settings and status stations between the register file and the stream unit, on core_clk.
 // Status and events change only at core edges that are not cfg_clk edges, so they hold still
 // across every cfg_clk edge. That keeps simulation of the gated clock free of races and gives
-// each value exactly one cfg_clk edge: an event is held until it has been offered once. Events
-// that the stream unit raises after its ports have closed for a reset are dropped.
+// each value exactly one cfg_clk edge: an event is held until it has been offered once. A load-done
+// event that the stream unit raises after its ports have closed for a reset is dropped. The
+// strip-done event comes from a transfer at the output port, which the port gate already covers,
+// so it is kept even when the ports close on the edge after that transfer.
 module domain_bridge (
   input  logic       clk,
   input  logic       rst_n,
@@ -25,7 +27,7 @@ module domain_bridge (
   input  logic       stream_busy,
   input  logic       stream_strip_open,
   input  logic       stream_weight_load,
-  input  logic       stream_strip_done,
+  input  logic       output_strip_done,
   input  logic       stream_weight_done,
   output logic       busy,
   output logic       strip_open,
@@ -63,7 +65,7 @@ module domain_bridge (
       busy_station <= stream_busy;
       strip_open_station <= stream_strip_open;
       weight_load_station <= stream_weight_load;
-      strip_done_station <= stream_strip_done & port_open;
+      strip_done_station <= output_strip_done;
       weight_done_station <= stream_weight_done & port_open;
     end
   end

@@ -76,8 +76,12 @@ module shuffle_engine
   logic         station_s_axis_weight;
   logic         stream_s_axis_tvalid;
   logic         stream_s_axis_tready;
+  logic [255:0] stream_m_axis_tdata;
   logic         stream_m_axis_tvalid;
   logic         stream_m_axis_tready;
+  logic         stream_m_axis_tlast;
+  logic         station_m_axis_tvalid;
+  logic         station_m_axis_tready;
 
   logic         regs_awvalid;
   logic         regs_wvalid;
@@ -105,7 +109,7 @@ module shuffle_engine
   logic         stream_busy;
   logic         stream_strip_open;
   logic         stream_weight_load;
-  logic         stream_strip_done;
+  logic         output_strip_done;
   logic         stream_weight_done;
   logic         status_busy;
   logic         status_strip_open;
@@ -185,9 +189,9 @@ module shuffle_engine
   end
 
   assign station_s_axis_tvalid = s_axis_tvalid & core_port_open;
-  assign stream_m_axis_tready = m_axis_tready & core_port_open;
+  assign station_m_axis_tready = m_axis_tready & core_port_open;
   assign s_axis_tready = stream_s_axis_tready & core_port_open;
-  assign m_axis_tvalid = stream_m_axis_tvalid & core_port_open;
+  assign m_axis_tvalid = station_m_axis_tvalid & core_port_open;
 
   assign regs_awvalid = s_axil_awvalid & cfg_port_open;
   assign regs_wvalid = s_axil_wvalid & cfg_port_open;
@@ -254,7 +258,7 @@ module shuffle_engine
     .stream_busy        (stream_busy),
     .stream_strip_open  (stream_strip_open),
     .stream_weight_load (stream_weight_load),
-    .stream_strip_done  (stream_strip_done),
+    .output_strip_done  (output_strip_done),
     .stream_weight_done (stream_weight_done),
     .busy               (status_busy),
     .strip_open         (status_strip_open),
@@ -277,6 +281,32 @@ module shuffle_engine
     .out_data  ({station_s_axis_weight, station_s_axis_tlast, station_s_axis_tdata})
   );
 
+  // Output stream station
+  // The output stream's ports meet registers of the top, on the same tree as the input stream's
+  // station, so m_axis_tready reaches no partition. The stream unit sees a registered ready and
+  // counts a beat in the station as still inside the engine.
+  skid_station #(
+    .WIDTH (257)
+  ) u_output_station (
+    .clk       (core_clk),
+    .rst_n     (link_rst_n),
+    .in_valid  (stream_m_axis_tvalid),
+    .in_ready  (stream_m_axis_tready),
+    .in_data   ({stream_m_axis_tlast, stream_m_axis_tdata}),
+    .out_valid (station_m_axis_tvalid),
+    .out_ready (station_m_axis_tready),
+    .out_data  ({m_axis_tlast, m_axis_tdata})
+  );
+
+  // A strip ends when the port takes its last beat.
+  always_ff @(posedge core_clk) begin
+    if (!link_rst_n) begin
+      output_strip_done <= 1'b0;
+    end else begin
+      output_strip_done <= station_m_axis_tvalid && station_m_axis_tready && m_axis_tlast;
+    end
+  end
+
   // Stream unit
   stream_unit u_stream (
     .core_clk              (core_clk),
@@ -286,10 +316,11 @@ module shuffle_engine
     .s_axis_tready         (stream_s_axis_tready),
     .s_axis_tlast          (station_s_axis_tlast),
     .s_axis_tuser          ({1'b0, station_s_axis_weight}),
-    .m_axis_tdata          (m_axis_tdata),
+    .m_axis_tdata          (stream_m_axis_tdata),
     .m_axis_tvalid         (stream_m_axis_tvalid),
     .m_axis_tready         (stream_m_axis_tready),
-    .m_axis_tlast          (m_axis_tlast),
+    .m_axis_tlast          (stream_m_axis_tlast),
+    .output_held           (station_m_axis_tvalid),
     .feed0_data            (stream_feed_data[0]),
     .feed0_valid           (stream_feed_valid[0]),
     .feed0_start           (stream_feed_start[0]),
@@ -326,7 +357,6 @@ module shuffle_engine
     .status_busy           (stream_busy),
     .status_strip_open     (stream_strip_open),
     .status_weight_load    (stream_weight_load),
-    .status_strip_done     (stream_strip_done),
     .status_weight_done    (stream_weight_done),
     .test_mode             (test_mode),
     .scan_en               (scan_en),

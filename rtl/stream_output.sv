@@ -33,7 +33,7 @@ module stream_output
   output logic                  m_axis_tvalid,
   input  logic                  m_axis_tready,
   output logic                  m_axis_tlast,
-  output logic                  strip_done
+  input  logic                  output_held
 );
 
   localparam int ENTRY_BITS = $clog2(ENTRIES);
@@ -280,24 +280,17 @@ module stream_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      strip_done <= 1'b0;
-    end else begin
-      strip_done <= pop && m_axis_tlast;
-    end
-  end
-
   // Idle flag
   // The admission reads this flag across the partition, so we register it. It can only be late
   // in going high, since the output turns busy only through an admission, which the drain timer
-  // has already seen.
+  // has already seen. A beat that we hand to the top's output station counts until the station
+  // has sent it, and output_held rises on the edge that takes the beat from us.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_idle <= 1'b1;
     end else begin
       output_idle <= !reserve_pending && (reserved_count == '0) && !read_valid && !data_valid
-                  && queue_empty && !m_axis_tvalid;
+                  && queue_empty && !m_axis_tvalid && !output_held;
     end
   end
 

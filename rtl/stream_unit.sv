@@ -24,6 +24,8 @@ module stream_unit
   output logic                     m_axis_tvalid,
   input  logic                     m_axis_tready,
   output logic                     m_axis_tlast,
+  // A beat waits in the top's output station.
+  input  logic                     output_held,
 
   // Feed links
   output logic [31:0]              feed0_data,
@@ -68,7 +70,6 @@ module stream_unit
   output logic                     status_busy,
   output logic                     status_strip_open,
   output logic                     status_weight_load,
-  output logic                     status_strip_done,
   output logic                     status_weight_done,
 
   // Test
@@ -277,7 +278,7 @@ module stream_unit
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tlast  (m_axis_tlast),
-    .strip_done    (status_strip_done)
+    .output_held   (output_held)
   );
 
   // Busy
