@@ -912,7 +912,10 @@ module shuffle_engine_tb;
       "idle_end": run.test_idle_end();
       "widths": run.test_widths();
       "stalls": run.test_stalls();
-      "load_order": run.test_load_order();
+      "load_order": begin
+        run.test_load_order();
+        run.test_last_beats();
+      end
       "edge_flags": run.test_edge_flags();
       "core_reset": run.test_core_reset();
       "cfg_reset": run.test_cfg_reset();

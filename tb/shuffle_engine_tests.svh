@@ -239,6 +239,89 @@
       send_strip(9, 2, 1, 1, 5);
     endtask
 
+    // Last output beats of a strip held in front of a weight load
+    // While any of the last n beats waits, the load may fill only the input buffer, busy reads 1 and the strip-done
+    // bit stays clear.
+    task automatic test_last_beats();
+      int held_strip;
+      int next_strip;
+      int load;
+      int taken;
+      longint unsigned start;
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      cycle_limit = 40000;
+      wait_outputs();
+      send_random_load(3);
+      for (int n = 1; n <= 4; n++) begin
+        wait_cycles(50);
+        write_register(IRQ_STATUS, 1);
+        expect_register(IRQ_STATUS, 0, 1);
+        send_strip(3, 2, 1, 0, 3);
+        held_strip = last_strip;
+        ready_mode = READY_BUDGET;
+        ready_budget = strip_beats_left[held_strip] - n;
+        load = loads_queued;
+        send_random_load(3);
+        send_strip(3, 2, 1, 0, 3);
+        next_strip = last_strip;
+        for (int left = n; left >= 1; left--) begin
+          waiting_for = $sformatf("%0d waiting output beats of strip %0d", left, held_strip);
+          while (strip_beats_left[held_strip] > left) begin
+            tick();
+          end
+          wait_cycles(left == n ? 300 : 100);
+          if (strip_beats_left[held_strip] != left) begin
+            fail($sformatf("bench error: %0d output beats of strip %0d waiting, expected %0d", strip_beats_left[held_strip],
+                           held_strip, left));
+          end
+          if (seen_m_tvalid !== 1'b1 || seen_m_tlast !== 1'(left == 1)) begin
+            fail($sformatf("m_axis_tvalid %b m_axis_tlast %b with %0d output beats of strip %0d waiting, expected 1 and %0d",
+                           seen_m_tvalid, seen_m_tlast, left, held_strip, left == 1));
+          end
+          read_register(STATUS, status);
+          read_register(IRQ_STATUS, irq_status);
+          taken = load_beats_taken.exists(load) ? load_beats_taken[load] : 0;
+          if (taken > LOAD_BEATS_BUFFERED) begin
+            fail($sformatf("%0d beats of the weight load were taken with %0d output beats of the strip before it waiting",
+                           taken, left));
+          end
+          if (status[0] !== 1'b1) begin
+            fail($sformatf("STATUS reads 0x%08h with %0d output beats of strip %0d waiting, expected busy 1", status, left,
+                           held_strip));
+          end
+          if (irq_status[0] !== 1'b0) begin
+            fail($sformatf("IRQ_STATUS reads 0x%08h with %0d output beats of strip %0d waiting, expected bit 0 clear",
+                           irq_status, left, held_strip));
+          end
+          $display("last_beats: %0d of %0d held beats waiting, %0d load beats taken, STATUS 0x%08h, IRQ_STATUS 0x%08h",
+                   left, n, taken, status, irq_status);
+          // Release one beat
+          ready_budget = 1;
+        end
+        waiting_for = $sformatf("the last output beat of strip %0d", held_strip);
+        while (!strip_last_output_cycle.exists(held_strip)) begin
+          tick();
+        end
+        ready_mode = READY_ALWAYS;
+        start = cycle;
+        do begin
+          read_register(IRQ_STATUS, irq_status);
+          if (cycle - start > 200) begin
+            fail($sformatf("IRQ_STATUS bit 0 still clear %0d cycles after the tlast beat of strip %0d was accepted",
+                           cycle - start, held_strip));
+          end
+        end while (irq_status[0] !== 1'b1);
+        if (strip_last_output_cycle.exists(next_strip)) begin
+          fail($sformatf("IRQ_STATUS bit 0 was first seen set after strip %0d after the load had also ended", next_strip));
+        end
+        $display("last_beats: IRQ_STATUS bit 0 set %0d cycles after the tlast beat of strip %0d was accepted",
+                 cycle - strip_last_output_cycle[held_strip], held_strip);
+        waiting_for = $sformatf("the outputs of strip %0d after the load", next_strip);
+        wait_outputs(10000);
+      end
+    endtask
+
     // Edge flags and racing writes
     task automatic test_edge_flags();
       int width;
@@ -311,6 +394,15 @@
       int strip;
       int start;
       logic [31:0] value;
+      output_beat_t held;
+      logic [256:0] beat;
+      logic valid_at_edge;
+      logic ready_at_edge;
+      longint unsigned raise_cycle;
+      longint unsigned edge_cycle;
+      realtime raise_time;
+      realtime assert_time;
+      realtime edge_time;
       cycle_limit = 40000;
       send_random_load(0);
       send_random_load(1);
@@ -383,6 +475,84 @@
       core_rst_n = 1'b1;
       ready_mode = READY_ALWAYS;
       send_strip(6, 2, 0, 0, 1);
+
+      // Reset on the edge that takes a held tlast beat
+      wait_outputs();
+      write_register(IRQ_STATUS, 1);
+      expect_register(IRQ_STATUS, 0, 1);
+      ready_mode = READY_BUDGET;
+      ready_budget = 4 * 6 * 2 - 1;
+      send_strip(6, 2, 0, 0, 1);
+      strip = last_strip;
+      waiting_for = $sformatf("the tlast beat of strip %0d held by m_axis_tready", strip);
+      while (!(strip_beats_left[strip] == 1 && seen_m_tvalid === 1'b1)) begin
+        tick();
+      end
+      wait_cycles(10);
+      if (expected_queue.size() != 1 || seen_m_tvalid !== 1'b1 || seen_m_tlast !== 1'b1 || m_axis_tready !== 1'b0) begin
+        fail($sformatf("bench error: %0d output beats expected, m_axis_tvalid %b m_axis_tlast %b m_axis_tready %b before the reset",
+                       expected_queue.size(), seen_m_tvalid, seen_m_tlast, m_axis_tready));
+      end
+      held = expected_queue[0];
+
+      // The output monitor drives the budget's ready at the drive time after the next edge, where we also assert
+      // core_rst_n. The engine's reset pin copies it at the falling edge, so the rising edge after that is both the
+      // first edge with m_axis_tready high and the first edge of the reset.
+      ready_budget = 1;
+      tick();
+      core_rst_n = 1'b0;
+      lose_traffic();
+      raise_cycle = cycle;
+      raise_time = $realtime;
+      @(negedge pin_core_rst_n);
+      assert_time = $realtime;
+      @(posedge core_clk);
+      edge_cycle = cycle;
+      edge_time = $realtime;
+      valid_at_edge = seen_m_tvalid;
+      ready_at_edge = m_axis_tready;
+      beat = {seen_m_tlast, seen_m_tdata};
+      $display("core_reset: m_axis_tready raised and core_rst_n asserted at %0.3f ns, after the edge of cycle %0d",
+               raise_time, raise_cycle);
+      $display("core_reset: core_rst_n low at the engine at %0.3f ns, edge of cycle %0d at %0.3f ns with m_axis_tvalid %b m_axis_tready %b m_axis_tlast %b",
+               assert_time, edge_cycle, edge_time, valid_at_edge, ready_at_edge, beat[256]);
+      if (edge_cycle != raise_cycle + 1 || assert_time >= edge_time) begin
+        fail("bench error: the core reset did not reach the engine before the edge that raises m_axis_tready");
+      end
+      if (valid_at_edge !== 1'b1 || ready_at_edge !== 1'b1 || beat[256] !== 1'b1) begin
+        fail($sformatf("no tlast transfer on the first edge of the core reset (m_axis_tvalid %b m_axis_tready %b m_axis_tlast %b)",
+                       valid_at_edge, ready_at_edge, beat[256]));
+      end
+
+      // The output monitor drops the expected beats on every edge with core_rst_n low, so we score this one here.
+      #(drive_delay);
+      expected_queue.push_front(held);
+      check_output_beat(beat);
+      if (strip_beats_left[strip] != 0) begin
+        fail($sformatf("bench error: %0d output beats of strip %0d left after its tlast beat", strip_beats_left[strip], strip));
+      end
+      tick();
+      $display("core_reset: tlast beat of strip %0d taken in cycle %0d, strip complete, then m_axis_tvalid %b s_axis_tready %b",
+               strip, strip_last_output_cycle[strip], seen_m_tvalid, seen_s_tready);
+      wait_cycles(RESET_CYCLES - 2);
+      core_rst_n = 1'b1;
+      ready_mode = READY_ALWAYS;
+      $display("core_reset: core_rst_n released in cycle %0d, %0d cycles after assertion", cycle, cycle - raise_cycle);
+
+      // Strip done kept
+      read_register(IRQ_STATUS, value);
+      $display("core_reset: IRQ_STATUS 0x%08h after the reset", value);
+      if (value[0] !== 1'b1) begin
+        fail($sformatf("IRQ_STATUS reads 0x%08h after a core reset whose first edge took the tlast beat of strip %0d, expected bit 0 set",
+                       value, strip));
+      end
+
+      // Strip after the reset
+      write_register(IRQ_STATUS, 1);
+      send_strip(6, 2, 0, 0, 1);
+      waiting_for = $sformatf("the outputs of strip %0d after the reset", last_strip);
+      wait_outputs(10000);
+      $display("core_reset: strip %0d after the reset matches the model", last_strip);
     endtask
 
     // Configuration reset, then access
