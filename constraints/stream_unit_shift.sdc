@@ -38,15 +38,12 @@ set core_outside [at_mean_arrival core_clk]
 # their paths in shift anyway.
 set input_max 500
 set input_min 50
+set result_input_min 25
 
-# m_axis_tready and the scan inputs come straight from the top's ports, whose earliest arrival
-# is the top's mean, so we repair their hold here. The input stream comes from the top's station
-# right under our pins, which is clocked 15 ps before the top's mean, so its window is -30 to
-# 150 ps. Its hold is repaired here rather than at the top, since 258 delay cells weigh far more
-# in the top's small cell area than in ours.
+# The input stream, m_axis_tready and output_held come from the top's stream stations, as in the
+# functional constraints.
 set stream_input_min -30
-set stream_input_max 150
-set ready_input_min 0
+set stream_input_max 260
 set scan_input_min 10
 set output_max 561
 
@@ -59,8 +56,8 @@ set output_min -25
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}]
 set_input_delay {*}$core_outside -max $stream_input_max $stream_inputs
 set_input_delay {*}$core_outside -min $stream_input_min $stream_inputs
-set_input_delay {*}$core_outside -max $input_max [get_ports m_axis_tready]
-set_input_delay {*}$core_outside -min $ready_input_min [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -max $stream_input_max [get_ports {m_axis_tready output_held}]
+set_input_delay {*}$core_outside -min $stream_input_min [get_ports {m_axis_tready output_held}]
 
 # Output stream
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
@@ -75,7 +72,7 @@ set_output_delay {*}$core_outside -min $output_min $feed_outputs
 # Result links
 set result_inputs [get_ports {result*_data* result*_valid result*_start}]
 set_input_delay {*}$core_outside -max $input_max $result_inputs
-set_input_delay {*}$core_outside -min $input_min $result_inputs
+set_input_delay {*}$core_outside -min $result_input_min $result_inputs
 
 # Settings and status
 set settings [get_ports {rst_n cfg_width* cfg_left_edge cfg_right_edge cfg_unit* cfg_weight_unit*}]

@@ -50,15 +50,15 @@ reason = "the interface specification reserves s_axis_tuser[1]: it is not read"
 
 # Hop budgets, from the mean clock arrival at our registers
 [[timing.port]]
-name = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "s_axis_tuser*"]
-input_ns = [-0.030, 0.150]
+name = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "s_axis_tuser*", "m_axis_tready", "output_held"]
+input_ns = [-0.030, 0.260]
 
 [[timing.port]]
-name = ["m_axis_tready"]
-input_ns = [0.0, 0.500]
+name = ["result*"]
+input_ns = [0.025, 0.500]
 
 [[timing.port]]
-name = ["rst_n", "result*", "cfg_*"]
+name = ["rst_n", "cfg_*"]
 input_ns = [0.050, 0.500]
 
 [[timing.port]]
