@@ -2,6 +2,8 @@
 source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/stage_report.tcl
+source $flow_dir/common/ports.tcl
+source $flow_dir/common/hold.tcl
 set stage_start [clock seconds]
 read_db $build_dir/final.odb
 source $flow_dir/common/timing.tcl
@@ -33,6 +35,27 @@ foreach inst [[block] getInsts] {
   dict set places $inst [$inst getLocation]
   dict set masters $inst [[$inst getMaster] getName]
 }
+
+# Output hold
+# Detailed routing left five of the stream unit's feed outputs up to 1.2 ps
+# short of their hold budget at FF. Outputs under a 2 ps margin take delay
+# cells in front of their drivers, as on the global routes, with 5 ps of
+# setup kept.
+set chains {}
+foreach cell {HB1xp67 HB2xp67 HB3xp67 BUFx2} {
+  lappend chains [list ${cell}_ASAP7_75t_SL]
+}
+set chain_cells [get_cells -quiet hold_output*]
+if {[llength $chain_cells] > 0} {
+  unset_dont_touch [get_nets -of_objects [get_pins -of_objects $chain_cells]]
+}
+repair_output_hold 5.0 2.0 $chains
+set chain_cells [get_cells -quiet hold_output*]
+if {[llength $chain_cells] > 0} {
+  set_dont_touch $chain_cells
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $chain_cells]]
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 set touched [dict create]

@@ -80,7 +80,7 @@ tap_short_rows TAPCELL_ASAP7_75t_R
 
 # Pins
 set pin_pitch 0.096
-set stream_ports [ports_matching {s_axis_* m_axis_* test_mode scan_*}]
+set stream_ports [ports_matching {s_axis_* m_axis_* output_held test_mode scan_*}]
 set_io_pin_constraint -pin_names $stream_ports -region bottom:2.0-[expr {$die_width - 2.0}]
 
 set link_ports [ports_matching {core_clk rst_n feed* result*}]

@@ -26,6 +26,7 @@ set pin_layers {left M4 right M4 bottom M5 top M5}
 set pin_sides {
   s_axis_* bottom
   m_axis_* bottom
+  output_held bottom
   test_mode bottom
   scan_en bottom
   scan_in* bottom
