@@ -13,6 +13,14 @@ set parasitics_source extracted
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The top takes its port budgets corner by corner here too, as in its own
+# stages, so that this stage's figures count from the same registers.
+if {[file exists $flow_dir/$level/repair.tcl]} {
+  source $flow_dir/$level/clock_spokes.tcl
+  source $flow_dir/$level/repair.tcl
+  port_budgets_by_corner
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -107,6 +115,9 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+if {[info procs port_budgets_by_corner] ne ""} {
+  port_budgets_by_corner
+}
 report_stage 6_eco core_clk [dict create runtime_s [expr {[clock seconds] - $stage_start}] \
   detailed_route_s $route_runtime router_violations $router_violations unrouted_nets $unrouted_nets \
   antenna_violations $antenna_violations]

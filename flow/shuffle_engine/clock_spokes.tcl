@@ -166,7 +166,7 @@ proc clock_figures {tap_buffer} {
   set figures [dict create]
   set tap_pin [clock_pin [output_iterm $tap_buffer]]
   set groups [dict create core [core_register_pins] station [station_register_pins] hub [hub_register_pins] \
-    input [input_register_pins] cfg [cfg_register_pins]]
+    input [input_register_pins] output [output_register_pins] cfg [cfg_register_pins]]
   foreach corner {slow fast} {
     dict set figures tap_${corner}_ps [format %.1f [clock_arrival $tap_pin $corner]]
     foreach inst [lsort -command compare_names [partition_insts]] {
@@ -234,7 +234,8 @@ proc clock_spokes {} {
   global tile_master stream_master
   set spokes [dict create trunk [named clock_trunk_*] stream [named clock_spoke_u_stream_*] \
     register [lindex [named clock_spoke_registers] 0] hub [lindex [named clock_spoke_hub] 0] \
-    gate [named clock_spoke_gate_*] input [lindex [named clock_spoke_input] 0]]
+    gate [named clock_spoke_gate_*] input [lindex [named clock_spoke_input] 0] \
+    output [lindex [named clock_spoke_output] 0]]
   foreach tile [instances_of $tile_master] {
     dict set spokes tiles [plain_name $tile] [lindex [named clock_spoke_[plain_name $tile]] 0]
   }
@@ -245,9 +246,10 @@ proc clock_spokes {} {
 proc hand_built_clock {} {
   set spokes [clock_spokes]
   set insts [concat [dict get $spokes trunk] [dict values [dict get $spokes tiles]] [dict get $spokes stream] \
-    [list [dict get $spokes register] [dict get $spokes hub] [dict get $spokes input]] [dict get $spokes gate]]
+    [list [dict get $spokes register] [dict get $spokes hub] [dict get $spokes input] [dict get $spokes output]] \
+    [dict get $spokes gate]]
   foreach first [list [dict get $spokes register] [dict get $spokes hub] [lindex [dict get $spokes gate] 0] \
-      [dict get $spokes input]] {
+      [dict get $spokes input] [dict get $spokes output]] {
     set insts [concat $insts [spoke_pads $first]]
   }
   return $insts
@@ -256,12 +258,13 @@ proc hand_built_clock {} {
 # Every buffer of the trunk and spokes takes the cell that brings its pins
 # nearest their arrivals at SS: the trunk's buffers one cell for the tile
 # pins, the buffer at the tap and each tile spoke its own, the stream spoke
-# one cell and its last buffer its own. The register, hub, gate and input
+# one cell and its last buffer its own. The register, hub, gate and station
 # spokes take pads until their registers come nearest their arrivals. Given the
 # spokes' offsets from the tile pins at FF, a spoke is held to its offset at
 # FF too. Returns the buffers that took another cell or were added.
 proc balance_spokes {{fast_offsets {}}} {
   global tile_pin_arrival stream_pin_arrival register_arrival hub_register_arrival input_register_arrival \
+    output_register_arrival \
     trunk_cells spoke_cells pad_cells tile_master stream_master
   set spokes [clock_spokes]
   set before [dict create]
@@ -292,12 +295,12 @@ proc balance_spokes {{fast_offsets {}}} {
   set gap [size_for_arrival [lindex $stream_spoke end] [list $stream_pin] $stream_targets $spoke_cells]
   puts [format "Stream spoke: %s, pin %.1f ps from its target" [lmap inst $stream_spoke {[$inst getMaster] getName}] $gap]
 
-  # Register, hub, gate and input spokes
+  # Register, hub, gate and station spokes
   set registers [dict create register [station_register_pins] hub [hub_register_pins] gate [cfg_register_pins] \
-    input [input_register_pins]]
+    input [input_register_pins] output [output_register_pins]]
   set targets [dict create register $register_arrival hub $hub_register_arrival gate $register_arrival \
-    input $input_register_arrival]
-  foreach spoke {register hub gate input} {
+    input $input_register_arrival output $output_register_arrival]
+  foreach spoke {register hub gate input output} {
     set first [lindex [dict get $spokes $spoke] 0]
     set pins [dict get $registers $spoke]
     set spoke_targets [spoke_targets $spoke [dict get $targets $spoke] $fast_offsets $tile_fast]
@@ -333,6 +336,14 @@ proc is_input_register {inst} {
   return [string match u_input_station.* [$inst getName]]
 }
 
+# The strip-done register takes m_axis_tready like the output station. On the
+# register spoke, 31 ps after the mean at FF, its hold from the port stayed
+# 18 ps short after repair.
+proc is_output_register {inst} {
+  set name [$inst getName]
+  return [expr {[string match u_output_station.* $name] || [string match output_strip_done* $name]}]
+}
+
 # The core_clk registers whose instances pass a test
 proc core_register_pins_where {test} {
   set pins {}
@@ -344,9 +355,13 @@ proc core_register_pins_where {test} {
   return $pins
 }
 
-# The input stream's station, by the ports under the stream unit
+# The stations of the two streams, by the ports under the stream unit
 proc input_register_pins {} {
   return [core_register_pins_where is_input_register]
+}
+
+proc output_register_pins {} {
+  return [core_register_pins_where is_output_register]
 }
 
 # The hub's registers and the other core_clk registers of the top
@@ -358,7 +373,7 @@ proc station_register_pins {} {
   set pins {}
   foreach pin [core_register_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![is_hub_register $inst] && ![is_input_register $inst]} {
+    if {![is_hub_register $inst] && ![is_input_register $inst] && ![is_output_register $inst]} {
       lappend pins $pin
     }
   }
@@ -396,24 +411,30 @@ proc spoke_offsets {} {
   set stream_pin [clock_pin [[lindex [instances_of $stream_master] 0] findITerm core_clk]]
   set offsets [dict create stream [expr {[clock_arrival $stream_pin fast] - $tile_fast}]]
   foreach {spoke pins} [list register [station_register_pins] hub [hub_register_pins] gate [cfg_register_pins] \
-      input [input_register_pins]] {
+      input [input_register_pins] output [output_register_pins]] {
     dict set offsets $spoke [expr {[mean_arrival $pins fast] - $tile_fast}]
   }
   return $offsets
 }
 
 # The arrivals at SS against the clock budgets: every core_clk register
-# within 25 ps of 470 ps, every cfg_clk register within 40 ps, and the
+# within 25 ps of 470 ps but the input station's, which has a window of its
+# own, every cfg_clk register within 40 ps, and the
 # partitions' clock pins within 10 ps of theirs. The pins have no window of
 # their own in the budgets, and 10 ps is what the spokes' cell steps reach.
 proc check_clock_budgets {} {
-  global tile_pin_arrival stream_pin_arrival register_arrival tile_master stream_master
+  global tile_pin_arrival stream_pin_arrival register_arrival tile_master stream_master \
+    input_register_arrival input_register_window
   set faults {}
-  foreach {name pins window} [list core_clk [core_register_pins] 25.0 cfg_clk [cfg_register_pins] 40.0] {
+  set input_pins [input_register_pins]
+  set core_pins [lmap pin [core_register_pins] {expr {$pin in $input_pins ? [continue] : $pin}}]
+  foreach {name pins target window} [list core_clk $core_pins $register_arrival 25.0 \
+      "input station" $input_pins $input_register_arrival $input_register_window \
+      cfg_clk [cfg_register_pins] $register_arrival 40.0] {
     set spread [arrival_spread $pins slow]
-    if {[dict get $spread min] < $register_arrival - $window || [dict get $spread max] > $register_arrival + $window} {
+    if {[dict get $spread min] < $target - $window || [dict get $spread max] > $target + $window} {
       lappend faults [format "%s registers at %.1f to %.1f ps, outside %.0f +/- %.0f ps" $name \
-        [dict get $spread min] [dict get $spread max] $register_arrival $window]
+        [dict get $spread min] [dict get $spread max] $target $window]
     }
   }
   set pins [dict create]

@@ -66,11 +66,14 @@ set hub_root [output_net $hub_spoke]
 set gate [clock_gate]
 set gate_clock [$gate findITerm CLK]
 set input_loads {}
+set output_loads {}
 foreach iterm $register_loads {
   if {[is_hub_register [$iterm getInst]]} {
     $iterm connect $hub_root
   } elseif {[is_input_register [$iterm getInst]]} {
     lappend input_loads $iterm
+  } elseif {[is_output_register [$iterm getInst]]} {
+    lappend output_loads $iterm
   } elseif {$iterm ne $gate_clock} {
     $iterm connect $register_root
   }
@@ -100,6 +103,16 @@ set input_root [output_net $input_spoke]
 foreach iterm $input_loads {
   $iterm connect $input_root
 }
+
+# The output stream's station lies beside it and takes a spoke of the same
+# kind. On the input station's spoke its 517 registers drew the registers'
+# mean 20 ps nearer the input station at FF, and the input ports took two
+# delay cells each again.
+set output_spoke [clock_buffer clock_spoke_output BUFx4_ASAP7_75t_L $port_net [lindex $trunk_path 0]]
+set output_root [output_net $output_spoke]
+foreach iterm $output_loads {
+  $iterm connect $output_root
+}
 detailed_placement
 
 # Register trees
@@ -109,7 +122,8 @@ set gated_net [[$gate findITerm GCLK] getNet]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 {*}$::clock_tree_options \
-  -clk_nets [list [$register_root getName] [$hub_root getName] [$gated_net getName] [$input_root getName]]
+  -clk_nets [list [$register_root getName] [$hub_root getName] [$gated_net getName] [$input_root getName] \
+  [$output_root getName]]
 
 # Trunk
 set trunk [chain_along clock_trunk BUFx12f_ASAP7_75t_L $port_net $trunk_path $trunk_stages]
@@ -120,9 +134,11 @@ foreach spoke [list $register_spoke $hub_spoke [lindex $gate_spoke 0]] {
   $input disconnect
   $input connect $tap_net
 }
-set input [lindex [input_iterms $input_spoke] 0]
-$input disconnect
-$input connect [output_net [lindex $trunk 0]]
+foreach spoke [list $input_spoke $output_spoke] {
+  set input [lindex [input_iterms $spoke] 0]
+  $input disconnect
+  $input connect [output_net [lindex $trunk 0]]
+}
 
 # Partition spokes
 foreach tile $tiles {

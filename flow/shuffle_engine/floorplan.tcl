@@ -82,9 +82,20 @@ tap_short_rows TAPCELL_ASAP7_75t_R
 set pin_pitch 0.096
 place_pin -pin_name core_clk -layer [dict get $pin_layers bottom] -location [list 2.0 0] -force_to_die_boundary
 
-set stream_ports [ports_matching {s_axis_* m_axis_*}]
-set_io_pin_constraint -pin_names $stream_ports \
-  -region bottom:$west_stream-[expr {$west_stream + $stream_width}]
+# Each stream port stands right under the stream unit's pin of the same name, so that the station
+# registers between them sit on short vertical hops. Placed by connectivity alone, the output
+# stream's ports, which meet the stream unit only through the station, came out up to 49 um from
+# their pins, and global routing overflowed in the rows under the stream unit.
+set stream_inst [lindex $stream 0]
+foreach port [ports_matching {s_axis_* m_axis_*}] {
+  set iterm [$stream_inst findITerm $port]
+  if {$iterm eq "NULL"} {
+    error "the stream unit has no pin $port"
+  }
+  set box [$iterm getBBox]
+  place_pin -pin_name $port -layer [dict get $pin_layers bottom] -pin_size {0.024 0.084} \
+    -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] 0] -force_to_die_boundary
+}
 
 set test_ports [ports_matching {test_mode scan_*}]
 set test_span [expr {[llength $test_ports] * $pin_pitch * 2}]

@@ -10,9 +10,58 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Port registers
 keep_port_registers $port_register_fill
 
+# Stream stations
+# Both stations stand under the stream unit, between its pins and the ports, together with the
+# gates that feed their registers, two deep. As port registers alone, free along the whole south
+# edge, the input station was placed up to 100 um east of the stream unit, and the output
+# station's muxes went into the strip west of it. Their hops back to the stream unit's pins then
+# overflowed the rows around it.
+set station_cells [dict create]
+foreach inst [[block] getInsts] {
+  if {[string match u_input_station.* [$inst getName]] || [string match u_output_station.* [$inst getName]]} {
+    dict set station_cells $inst 1
+  }
+}
+set frontier [dict keys $station_cells]
+foreach depth {1 2} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [input_iterms $inst] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ([is_flop $inst] && [[$iterm getMTerm] getName] ne "D")} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        if {[$driver isOutputSignal] && ![[$gate getMaster] isBlock] && ![is_flop $gate] &&
+            ![dict exists $station_cells $gate]} {
+          dict set station_cells $gate 1
+          lappend next $gate
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+set stream_box [[lindex [instances_of $stream_master] 0] getBBox]
+set stations [odb::dbRegion_create [block] stream_stations]
+odb::dbBox_create $stations [$stream_box xMin] [[[block] getCoreArea] yMin] [$stream_box xMax] [$stream_box yMin]
+set station_group [odb::dbGroup_create $stations stream_stations]
+foreach inst [dict keys $station_cells] {
+  set port_group [$inst getGroup]
+  if {$port_group ne "NULL"} {
+    $port_group removeInst $inst
+  }
+  $station_group addInst $inst
+}
+puts "Stream stations: [dict size $station_cells] cells under the stream unit"
+
 # First placement
 global_placement -timing_driven -density $place_density
 release_port_registers
+odb::dbGroup_destroy $station_group
+odb::dbRegion_destroy $stations
 
 # Scan chains
 source $flow_dir/shuffle_engine/scan_stitch.tcl

@@ -4,11 +4,6 @@
 # the hold repair alone. Scan shift paths get their hold here too: we lift
 # the case on scan_en for the repair, since the shift mode clocks them on
 # the same tree.
-#
-# m_axis_tready comes straight from its port to the stream unit, which
-# repairs its hold inside, by its hold budget on that pin, so it is left out
-# of the hold repair here. The input stream's ports meet the top's station,
-# and are repaired like any other input.
 # The tool include may give options of its own to the hold repair and the
 # tree builder.
 set ::hold_repair_options {}
@@ -21,14 +16,70 @@ proc repair_setup_and_hold {margin} {
   repair_timing -setup -setup_margin $margin
 
   set hold_cells [get_lib_cells */HB*]
-  set stream_inputs [get_ports m_axis_tready]
   unset_dont_use $hold_cells
   unset_case_analysis [get_ports scan_en]
-  set_false_path -hold -from $stream_inputs
   repair_timing -hold -hold_margin $margin -max_buffer_percent 20 {*}$::hold_repair_options
-  unset_path_exceptions -hold -from $stream_inputs
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $hold_cells
+}
+
+# Hold cells that the tree stage's repair put on a path can outlive their need
+# once the spokes are balanced again on the global routes, and then cost setup
+# at SS: two cells on the output station's port paths left m_axis_tdata 11 ps
+# short of setup after routing, with 49 ps of hold to spare at FF. On every
+# path under the setup margin, each hold cell is taken out, and put back where
+# hold at its loads then falls under the hold margin. Returns the nets that
+# took the loads of a cell taken out.
+proc take_out_spare_hold_cells {hold_margin setup_margin} {
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[string match hold* $name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  set taken 0
+  set joined {}
+  foreach name [dict keys $names] {
+    set inst [[block] findInst $name]
+    if {[llength [[[output_iterm $inst] getNet] getBTerms]] > 0} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set loads {}
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
+    # The port buffers that some of these cells drive are held; they let go for the reconnection.
+    set held [lmap pin $loads {sta::sta_to_db_inst [$pin instance]}]
+    set held [lmap load $held {expr {[$load isDoNotTouch] ? $load : [continue]}}]
+    foreach load $held {
+      $load setDoNotTouch 0
+    }
+    set input_net [[lindex [input_iterms $inst] 0] getNet]
+    take_out_buffer $inst
+    set hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+    if {$hold < $hold_margin} {
+      insert_buffer -load_pins $loads -buffer_cell $master -buffer_name $name -net_name $name
+    } else {
+      incr taken
+      lappend joined $input_net
+    }
+    foreach load $held {
+      $load setDoNotTouch 1
+    }
+  }
+  puts "Hold cells taken out for setup: $taken of [dict size $names] on paths under the setup margin"
+  return $joined
 }
 
 # Port budgets, corner by corner

@@ -64,10 +64,12 @@ if {$setup_wns < $setup_floor} {
 set route_start [clock seconds]
 detailed_route -output_drc $build_dir/5_route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# Clock arrivals on the extracted wires
+# Clock arrivals and hold cells on the extracted wires
 # The trunk and spokes take their cells once more on the first extraction,
-# and the nets of the cells that were changed, added or moved are routed
-# anew.
+# hold cells that the paths under the setup margin no longer need come out,
+# and the nets of the cells that were changed, added or moved, and those that
+# took a hold cell's loads, are routed anew. On the global routes' estimate,
+# four of the six hold cells on such paths still looked needed.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route_first.spef
@@ -79,8 +81,14 @@ foreach inst [[block] getInsts] {
   dict set places $inst [$inst getLocation]
 }
 set resized [balance_spokes $fast_offsets]
+set joined [take_out_spare_hold_cells 5.0 10.0]
 detailed_placement
 set touched [dict create]
+foreach net $joined {
+  if {[$net getWire] ne "NULL"} {
+    dict set touched $net 1
+  }
+}
 foreach inst [[block] getInsts] {
   if {$inst in $resized || ![dict exists $places $inst] || [$inst getLocation] ne [dict get $places $inst]} {
     foreach iterm [$inst getITerms] {

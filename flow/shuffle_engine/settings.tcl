@@ -1,11 +1,13 @@
 # Shuffle engine top settings
 
 # Outline
-set die_width 433.188
-set die_height 360.99
-# Rows added under the partitions, on top of the margins, for the input
-# stream's station and the port buffers between the stream unit and its ports
-set port_strip 4.05
+set die_width 438.048
+set die_height 365.04
+# Rows added under the partitions, on top of the margins, for the stations of
+# both streams and the port buffers between the stream unit and its ports. With
+# 15 rows, the output station's muxes found no room under the stream unit and
+# were placed up to 40 um east of its pins, and global routing overflowed.
+set port_strip 8.1
 set core_margin 1.08
 set channel 12.0
 set spine 24.0
@@ -60,12 +62,19 @@ set register_arrival 470.0
 # on some 240 tile inputs behind the hub with it at 455 ps. At 462 ps both
 # directions of the hub hop kept 12 ps of hold or more at FF.
 set hub_register_arrival 462.0
-# The input stream's station stands 15 ps before the other registers, inside
-# the window. Its ports' earliest arrival counts from the registers' mean, and
-# the derates fall on both clock paths with no common path credited, so a
-# station at the mean took two delay cells a port at FF, 7.4% to 8.9% of the
-# top's cell area.
-set input_register_arrival 455.0
+# The input stream's station is aimed 30 ps before the other registers, in a
+# window of its own (+/-10 ps). Its ports' earliest arrival counts from the
+# registers' mean, and the derates fall on both clock paths with no common
+# path credited, so at SS the station needs about 20 ps of lead before its
+# ports meet hold with no delay cell. A station at the mean took two delay
+# cells a port at FF, 7.4% to 8.9% of the top's cell area, and one at 449 ps
+# took 589 delay cells of 42 to 69 ps (8.2%).
+set input_register_arrival 440.0
+set input_register_window 10.0
+# The output stream's station is aimed with the other registers. Its spoke,
+# built like the input station's, still comes some 20 ps before the mean at
+# FF, which suits its hops from the stream unit.
+set output_register_arrival 470.0
 set trunk_stages 4
 set stream_spoke_stages 3
 set gate_spoke_stages 2
