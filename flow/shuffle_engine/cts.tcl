@@ -134,11 +134,21 @@ foreach spoke [list $register_spoke $hub_spoke [lindex $gate_spoke 0]] {
   $input disconnect
   $input connect $tap_net
 }
-foreach spoke [list $input_spoke $output_spoke] {
-  set input [lindex [input_iterms $spoke] 0]
-  $input disconnect
-  $input connect [output_net [lindex $trunk 0]]
-}
+set input [lindex [input_iterms $input_spoke] 0]
+$input disconnect
+$input connect [output_net [lindex $trunk 0]]
+
+# The output station's spoke starts at the trunk's second stage. Its ports'
+# hold in flat timing counts from the mean of every register of the engine,
+# most of them the tiles', whose paths lose less of their delay from SS to FF
+# than a spoke of pads does. Off the trunk's first stage the station came
+# 57 ps before that mean at FF, and flat hold on m_axis_tdata missed by 15 ps;
+# off the second it misses by 9 ps. Off the third, setup on the global routes
+# missed by 34 ps.
+set input [lindex [input_iterms $output_spoke] 0]
+$input disconnect
+$input connect [output_net [lindex $trunk 1]]
+$output_spoke setLocation {*}[[lindex $trunk 1] getLocation]
 
 # Partition spokes
 foreach tile $tiles {
