@@ -197,6 +197,7 @@
       int strip;
       int load;
       int held;
+      int taken;
       cycle_limit = 40000;
       send_random_load(2);
       send_strip(20, 3, 1, 0, 2);
@@ -237,6 +238,37 @@
       queue_strip(9, 2, 0, 1, 2, strip);
       send_random_load(5);
       send_strip(9, 2, 1, 1, 5);
+      wait_outputs();
+
+      // One-pixel strip held in front of a load
+      // Such a strip reserves its only output with its last padding slot, so in the slot before that the output
+      // side is idle and only the branch's drain keeps the load back.
+      wait_cycles(100);
+      ready_mode = READY_BUDGET;
+      ready_budget = 0;
+      send_strip(1, 1, 0, 1, 5);
+      held_strip = last_strip;
+      load = loads_queued;
+      send_random_load(5);
+      waiting_for = "the first beat of the one-pixel strip";
+      while (!strip_first_beat_cycle.exists(held_strip)) begin
+        tick();
+      end
+      wait_cycles(400);
+      taken = load_beats_taken.exists(load) ? load_beats_taken[load] : 0;
+      $display("load_order: %0d beats of the weight load taken with %0d output beats of the one-pixel strip held",
+               taken, strip_beats_left[held_strip]);
+      if (strip_beats_left[held_strip] != 4) begin
+        fail($sformatf("bench error: %0d output beats of the one-pixel strip waiting, expected 4",
+                       strip_beats_left[held_strip]));
+      end
+      if (taken > LOAD_BEATS_BUFFERED) begin
+        fail($sformatf("%0d beats of the weight load were taken with the output of the one-pixel strip before it held",
+                       taken));
+      end
+      ready_mode = READY_ALWAYS;
+      wait_outputs();
+      send_strip(1, 2, 1, 0, 5);
     endtask
 
     // Last output beats of a strip held in front of a weight load
