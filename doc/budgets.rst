@@ -11,11 +11,11 @@ registers from the same edge.
 A partition output must reach its pin within 180 ps of the mean arrival, which is an output
 delay of 741 - 180 = 561 ps, and an input reaches the pin at most 500 ps after the mean. The top's
 wires and its link station take the rest of the 741 ps period. For hold, the compute tile repairs
-its station-fed inputs down to 10 ps after the mean at FF, and the stream unit down to 50 ps. The
-input stream comes from the top's station at its ports (see Rebudgeting). ``m_axis_tready`` and the
-stream unit's scan inputs come straight from the top's ports, whose earliest arrival is the top's
-mean, so the stream unit repairs their hold, by budgets taken from flat timing (see Rebudgeting). An output must hold until 25 ps after
-the mean. The top's station register is clocked up to 25 ps after the mean and needs up to 20 ps
+its station-fed inputs down to 10 ps after the mean at FF, and the stream unit down to 50 ps, or
+25 ps on the result links. Both streams pass the top's stations at its ports (see Rebudgeting).
+The stream unit's scan inputs come straight from the top's ports, whose earliest arrival is the
+top's mean, so the stream unit repairs their hold, by a budget taken from flat timing. An output
+must hold until 25 ps after the mean. The top's station register is clocked up to 25 ps after the mean and needs up to 20 ps
 of hold at its D pin, so the top's wire and the delay cells in front of the station give the other
 20 ps. Uncertainty (22 ps setup, 10 ps hold) and the 5% derates come on top of these figures.
 
@@ -32,12 +32,11 @@ Partition        Port group                                      Dir   Setup bud
 ``compute_tile`` ``exchange_in_*``                               in    500 ps         10 ps
 ``compute_tile`` ``exchange_out_*``                              out   180 ps         25 ps
 ``compute_tile`` ``result_*``                                    out   180 ps         25 ps
-``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    150 ps         -30 ps
-                 ``_tuser``
-``stream_unit``  ``m_axis_tready``                               in    500 ps         0 ps
+``stream_unit``  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,      in    260 ps         -30 ps
+                 ``_tuser``, ``m_axis_tready``, ``output_held``
 ``stream_unit``  ``s_axis_tready``, ``m_axis_*``                 out   180 ps         25 ps
 ``stream_unit``  ``feed0_*`` to ``feed3_*``                      out   180 ps         25 ps
-``stream_unit``  ``result0_*`` to ``result3_*``                  in    500 ps         50 ps
+``stream_unit``  ``result0_*`` to ``result3_*``                  in    500 ps         25 ps
 ``stream_unit``  ``rst_n``, ``cfg_*``                            in    500 ps         50 ps
 ``stream_unit``  ``status_*``                                    out   180 ps         25 ps
 ``compute_tile`` ``scan_in`` (func)                              in    500 ps         10 ps
@@ -66,6 +65,7 @@ Sinks                          Budget              Where it is stated
 Registers, every level         470 +/- 25 ps       ideal latency before the tree (250 ps in the
                                                    tile, 180 ps in the stream unit, 470 ps at the
                                                    top)
+Input stream station (top)     440 +/- 10 ps       tree targets of the flow
 SRAM clock pins, every level   425 +/- 15 ps       tree targets of the flow
 ``cfg_clk`` registers          470 +/- 40 ps       tree targets of the flow
 ============================== =================== ==============================================
@@ -186,6 +186,28 @@ earliest arrival with no delay cells, but its station drives the pins through sm
 that arrive up to 274 ps after the mean at SS, past the 150 ps budget (a pending row): the top
 times that hop against the stream unit's timing view, which it meets by 111 ps, and flat setup
 on the hop meets.
+
+The third rebudget follows the top's output station (run record 16) and the flat timing of run
+record 15. ``m_axis_tready`` and ``output_held`` now come from registers of the output station,
+which stands with the input station under the stream unit's pins on the same spoke, so they take
+the input stream's window. That window now ends at 260 ps, since the input stream reached the pins
+up to 239.4 ps after the mean at SS through the station's small drivers. The output stream's data,
+valid and last keep the budgets of the other outputs. A build that let them hold only until the
+mean, since the output station comes before the mean at FF, left the top 224 delay cells in
+front of the station's skid register, because the derates on the two clock paths outweighed the
+lead. A build that also let them reach the pins 260 ps after the mean missed setup by 36 ps
+inside the stream unit's output buffer on the global routes. The result links reached
+the stream unit's pins 32.1 to 37.1 ps after the mean at FF, under their 50 ps hold budget, so the
+stream unit now repairs them down to 25 ps.
+
+========================================== ============ =============== ===============
+Stream unit input, after the mean          Before       Flat, measured  Now
+========================================== ============ =============== ===============
+input stream, latest at SS                 150 ps       239.4 ps        260 ps
+``m_axis_tready``, earliest at FF          0 ps         (top's port)    -30 ps
+``m_axis_tready``, latest at SS            500 ps       (top's port)    260 ps
+``result0_*`` to ``3_*``, earliest at FF   50 ps        32.1 ps         25 ps
+========================================== ============ =============== ===============
 
 The numbers stand in the SDCs of both modes (``input_max``, ``input_min``, ``output_max``,
 ``output_min`` and the two ``set_clock_latency`` lines) and in the ``[[timing.port]]`` entries

@@ -6,7 +6,8 @@ counts against the floorplan, timing budgets across boundaries and corners, the 
 plans, and the design's own hazards. Each fault below was shown with its failing case and the plan
 was changed. A second review of the plan found the next four cases. The last four rows come from a
 review of the input stream's station, which the top gained after its sign-off run found the first
-of them, and which was reviewed cycle by cycle against the RTL before its layout. The last column names
+of them, and which was reviewed cycle by cycle against the RTL before its layout. The three rows
+after them come the same way from the output stream's station. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the fix; where that run has not
 been made yet, the column says so.
 
@@ -70,4 +71,14 @@ Settings of a strip of another shape      Settings for the strip after B written
 could be overwritten                      B's first beat is taken: B, waiting for the            ``STATUS`` bit 1 rises for the current strip.
                                           branch to drain, takes them instead of its
                                           own.
+``m_axis_tready``'s hold at the top had   Top sign-off at FF: -28.7 ps on 5 paths from  high     The top ends the output stream in a register    run ``load_order``: the last one to four
+no room                                   the port into the stream unit, -2.6 ps flat;           slice with a skid register; the stream unit     beats held before a weight load; top
+                                          delay cells at the top would take more setup           counts a beat there as busy (``output_held``),  sign-off slack (run record 16)
+                                          at SS than the port has.                               and strip-done comes from the port's transfer.
+Strip-done lost when the port took the    ``core_rst_n`` falls in the cycle in which    low      The strip-done event comes from the port's      run ``core_reset``
+last beat on the edge that closed it      the port takes the beat with                           transfer, which the port gate already covers,
+                                          ``m_axis_tlast``: ``IRQ_STATUS`` bit 0 stays           so the bridge no longer gates it again.
+                                          0 after the reset.
+Reset table left out the output station   A core reset with two beats in the station    low      The table names the stream stations.            review only
+                                          loses them, which the table did not say.
 ========================================= ============================================= ======== =============================================== =======================================

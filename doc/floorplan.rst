@@ -9,7 +9,8 @@ name pattern), so the numbers below follow from the settings of each level in ``
 Outlines
 --------
 
-The outlines come from the first synthesis at the slow corner. Cells plus macros over the core
+The partitions' outlines come from the first synthesis at the slow corner, and the top's row
+gives its present synthesis, with both stream stations. Cells plus macros over the core
 give the tile 63% and the stream unit 62%. Macro areas are the LEF outlines (1,556.1 um2 for
 ``fakeram7_64x256`` and 1,404.5 um2 for ``fakeram_256x128``).
 
@@ -21,8 +22,8 @@ Level              Cells   Cell area    Macro area   Core (um)      Die (um)    
                                                      166.32
 ``stream_unit``    36,246  5,349.8      11,235.8     77.17 x        79.33 x 348.96    62.0%
                                                      346.80
-``shuffle_engine`` 1,972   about 318    partitions   431.03 x       433.19 x 360.99   84.3%
-                                                     358.83                           (placed)
+``shuffle_engine`` 4,337   673.8        partitions   435.89 x       438.05 x 365.04   82.7%
+                                                     362.88                           (placed)
 ================== ======= ============ ============ ============== ================= ===========
 
 Three things fix the shapes. The stream unit holds two stacks of four 84 um SRAMs, so its column
@@ -94,28 +95,30 @@ Top
 ========== ================ ================= =========== ================
 Instance   Master           Lower left (um)   Orientation Inner edges
 ========== ================ ================= =========== ================
-u_stream   ``stream_unit``  7.728, 8.016      R0          east
-u_tile0    ``compute_tile`` 99.024, 8.016     R0          north, east
-u_tile1    ``compute_tile`` 274.248, 8.016    MY          north, west
-u_tile2    ``compute_tile`` 99.024, 188.472   MX          south, east
-u_tile3    ``compute_tile`` 274.248, 188.472  R180        south, west
+u_stream   ``stream_unit``  10.128, 12.048    R0          east
+u_tile0    ``compute_tile`` 101.424, 12.048   R0          north, east
+u_tile1    ``compute_tile`` 276.648, 12.048   MY          north, west
+u_tile2    ``compute_tile`` 101.424, 192.504  MX          south, east
+u_tile3    ``compute_tile`` 276.648, 192.504  R180        south, west
 ========== ================ ================= =========== ================
 
-The spine runs from x = 250.224 to 274.248 um. The channel between the stream unit and the tiles
+The spine runs from x = 252.624 to 276.648 um. The channel between the stream unit and the tiles
 is 11.970 um and the row channel 11.976 um. The four inner corners meet at the middle of the
 spine, where placement puts the exchange hub, and the link stations fill the row channel between
 the stream unit's link pins and the hub. The register file, divider and synchronizers end up at
 the spine's south end next to their pins.
 
 Every port is on the south edge (M5): ``core_clk`` 2 um from the southwest corner, both streams
-under the stream unit (7.8 to 84.9 um), the test ports under the east end of
-tile 0 (233.3 to 238.2 um), and the control port, resets, ``irq`` and ``cfg_phase`` at the south
-end of the spine (244.2 to 263.7 um).
+under the stream unit (12.2 to 85.7 um), each port right under the stream unit's pin of the same
+name, the test ports under the east end of tile 0 (235.7 to 240.6 um), and the control port,
+resets, ``irq`` and ``cfg_phase`` at the south end of the spine (246.6 to 266.1 um).
 
-The partitions stand 8.016 um above the south edge and 3.99 um below the north edge. The 15
-extra rows under them hold the input stream's station and the port buffers right under the
-stream unit's pins, where the top had no rows before. The outline grew by those rows, and by
-1.2 times as much in width, to keep 1.2:1.
+The partitions stand 12.048 um above the south edge and 4.056 um below the north edge. The 30
+extra rows under them hold the stations of both streams and the port buffers right under the
+stream unit's pins, where the top had no rows before. The placement keeps both stations, with
+the gates that feed their registers, in a region under the stream unit, so that their hops to
+the pins and ports stay short and upright. The outline grew by those rows, and by 1.2 times as
+much in width, to keep 1.2:1.
 
 The channels, the spine and the strips along the die edges hold the top's rows. Rows under 14 um
 get no taps from the stock tap step, so the floorplan adds one to every row piece that is left

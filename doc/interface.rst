@@ -264,9 +264,10 @@ Reset              What it does
 ================== ==========================================================================
 ``core_rst_n``     Closes the stream ports at the first core edge after assertion
                    (``s_axis_tready`` and ``m_axis_tvalid`` low), then clears the stream unit,
-                   the tiles, the link stations and the exchange one cycle later. Pixels,
-                   outputs and a weight load in progress are lost, and no strip-done or
-                   load-done event is raised for them. The registers keep their values, and
+                   the tiles, the link and stream stations and the exchange one cycle later.
+                   Pixels, outputs and a weight load in progress are lost, and no strip-done
+                   or load-done event is raised for them. A last beat that the port took on
+                   the edge that closes it still raises its strip-done event. The registers keep their values, and
                    ``cfg_clk`` and ``cfg_phase`` keep running. Weight memories keep their
                    contents, apart from the words of an interrupted load.
 ``cfg_rst_n``      Closes the control port at the first ``cfg_clk`` edge after assertion and
@@ -315,11 +316,18 @@ Port                     Dir   Width   Use
 top's names, ``feed0_*`` to ``feed3_*`` and ``result0_*`` to ``result3_*`` (the tile link
 signals above, seen from the other end), the settings ``cfg_width[7:0]``, ``cfg_left_edge``,
 ``cfg_right_edge``, ``cfg_unit[2:0]`` and ``cfg_weight_unit[2:0]``, the status outputs
-``status_busy``, ``status_strip_open``, ``status_weight_load``, ``status_strip_done`` and
-``status_weight_done`` (one-cycle pulses), and the same test ports as a tile. The input stream
+``status_busy``, ``status_strip_open``, ``status_weight_load`` and ``status_weight_done`` (a
+one-cycle pulse), the input ``output_held``, and the same test ports as a tile. The input stream
 reaches it from the top's station, one cycle after the top's ports, so a beat at its input-stream
 pins is taken when ``s_axis_tvalid`` is high there and its ``s_axis_tready`` was high in the cycle
 before. Its ``s_axis_tuser[1]`` pin is tied low.
+
+The output stream leaves it through the top's output station, a register slice with one skid
+register. The station's ready is a register, so the stream unit's ``m_axis_tready`` pin sees it
+and never the top's port, and a beat leaves the top's ports one cycle or more after the stream
+unit hands it over. ``output_held`` is the station's valid output: while it is high a beat is
+still inside the engine, and the stream unit counts its output as busy. The strip-done event of
+``IRQ_STATUS`` comes from the station, when the top's port accepts the beat with ``m_axis_tlast``.
 
 Every partition port is driven by a register or goes straight into one.
 

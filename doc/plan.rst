@@ -24,9 +24,9 @@ Level               Instances                    Planned size      Holds
 ``stream_unit``     ``u_stream``                 25,000 cells      AXI4-Stream input and output, channel split,
                                                                    bypass delay (8 SRAMs), concatenation,
                                                                    output shuffle
-``shuffle_engine``  top                          20,000 cells      exchange hub, stations on all tile links,
-                                                                   clock divider, register file, reset
-                                                                   synchronizers and port gates
+``shuffle_engine``  top                          20,000 cells      exchange hub, stations on all tile links
+                                                                   and both streams, clock divider, register
+                                                                   file, reset synchronizers and port gates
 =================== ============================ ================= =============================================
 
 The tile and the stream unit are hardened once and placed as blocks. The four tiles are one
@@ -73,6 +73,13 @@ because the 400 ps input and 370 ps output budgets leave no room for a path from
 The top registers the input stream in a station at its ports, on its own clock tree, and the
 stream unit captures it again by its pins. A beat taken under ``s_axis_tready`` therefore reaches
 the skid buffer three edges later, and the skid buffer holds three beats.
+
+The output stream leaves through a station of the top as well, a register slice with one skid
+register, so ``m_axis_tready`` reaches only top registers by the ports. The stream unit sees the
+station's registered ready as its own ``m_axis_tready``, and a beat that it hands over while the
+port is stalled waits in the skid register. The station tells the stream unit that it holds a
+beat (``output_held``), so the output counts as busy until the port has taken the beat, and the
+strip-done event comes from the port's transfer of the beat with ``m_axis_tlast``.
 
 Inside a tile, the three weight memories are read at address ``unit * 8 + j`` in the same cycle,
 and every stage processes its channel pair ``j`` at the same phase of the slot, taking from that
@@ -198,12 +205,13 @@ The top's trunk runs from the pin at the southwest corner to one tap at the hub.
 spokes of matched delay go to each tile's clock pin, to the stream unit's clock pin and to the
 top's own station clusters. Only the trunk, about 200 ps, is common to two partitions, so about
 280 ps of every sink path is uncommon, and 5% OCV on it costs about 28 ps on every path between
-partitions. The input stream's station is the one exception: it stands by the clock pin, some
-400 um from the tap, and takes a spoke of its own off the trunk's first stage, built of short
-buffers. It is aimed 15 ps before the other registers at SS, and comes about 45 ps before them
-at FF. Its ports' earliest arrival counts from the registers' mean, and the derates fall on both
-clock paths with no common path credited, so a station at the mean needed a delay cell or two on
-every port.
+partitions. The stations of the two streams are the one exception: they stand by the clock pin,
+some 400 um from the tap, and each takes a spoke of its own off the trunk's first stage, built of
+short buffers. The input station is aimed 30 ps before the other registers at SS. Its ports'
+earliest arrival counts from the registers' mean, and the derates fall on both clock paths with
+no common path credited, so a station at the mean needed a delay cell or two on every port. The
+output station is aimed at the mean at SS. Spokes of this kind lose more of their delay from SS
+to FF than the others, so at FF both stations come before the mean, which suits their hops.
 
 =============================== ======================== ======================
 Sinks                           Arrival at partition pin Arrival at the sinks
@@ -211,7 +219,7 @@ Sinks                           Arrival at partition pin Arrival at the sinks
 tile registers                  220 ps                   470 +/- 25 ps
 stream unit registers           290 ps                   470 +/- 25 ps
 top stations and port registers                          470 +/- 25 ps
-input stream station                                     455 +/- 10 ps
+input stream station                                     440 +/- 10 ps
 SRAM clock pins, every level                             425 +/- 15 ps
 ``cfg_clk`` registers                                    470 +/- 40 ps
 =============================== ======================== ======================
@@ -281,4 +289,11 @@ earliest arrival counts from the mean of the top's registers and the stream unit
 registers come about 60 ps after it at FF. The same commit added an assertion on the bypass
 SRAMs' write data, which their two-cycle timing exception rests on. A review of the station then
 found that it registered the reserved ``s_axis_tuser[1]``, which commit ``b975cc1`` left out.
+
+A third change (run record 16) added the output stream's station above. The top's sign-off run of
+run record 15 timed hold on ``m_axis_tready`` into the stream unit at -28.7 ps at FF against the
+stream unit's timing view, and flat timing at -2.6 ps, for the same reason as the input stream.
+Delay cells at the top would have cost more setup at SS than the port had, so the port now meets
+top registers only. The stream unit gained the ``output_held`` input and lost its
+``status_strip_done`` output, whose event now comes from the station.
 
