@@ -290,10 +290,13 @@ registers come about 60 ps after it at FF. The same commit added an assertion on
 SRAMs' write data, which their two-cycle timing exception rests on. A review of the station then
 found that it registered the reserved ``s_axis_tuser[1]``, which commit ``b975cc1`` left out.
 
-A third change (run record 16) added the output stream's station above. The top's sign-off run of
-run record 15 timed hold on ``m_axis_tready`` into the stream unit at -28.7 ps at FF against the
-stream unit's timing view, and flat timing at -2.6 ps, for the same reason as the input stream.
-Delay cells at the top would have cost more setup at SS than the port had, so the port now meets
-top registers only. The stream unit gained the ``output_held`` input and lost its
-``status_strip_done`` output, whose event now comes from the station.
+A third change (commit ``8a1b45e``, run record 16) added the output stream's station above. The
+top's sign-off run of run record 15 timed hold on ``m_axis_tready`` into the stream unit at -28.7 ps
+at FF against the stream unit's timing view, and flat timing at -2.6 ps, for the same reason as the
+input stream. Delay cells at the top would have cost more setup at SS than the port had, so the port
+now meets top registers only. The stream unit gained the ``output_held`` input and lost its
+``status_strip_done`` output, whose event now comes from the station. A review of the change found
+that a last beat taken on the edge that closes the ports for a core reset lost its strip-done event,
+because the domain bridge gated the event a second time; the same commit lets the bridge take the
+port's event as it is.
 

@@ -66,3 +66,18 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 15_input_station_and_stream_closure,global_route,shuffle_engine,4228,,,20.4,0.0,-22.5,,0,646.3
 15_input_station_and_stream_closure,route,shuffle_engine,4230,,,14.5,0.0,-23.7,,0,646.8
 15_input_station_and_stream_closure,eco,shuffle_engine,4232,,,14.6,0.0,-23.7,,0,646.9
+16_output_station,global_route,shuffle_engine,,,,,,,11744,,
+16_output_station,global_route,shuffle_engine,,,,,,,12663,,
+16_output_station,global_route,shuffle_engine,,,,,,,6530,,
+16_output_station,global_route,shuffle_engine,,,,,,,7890,,
+16_output_station,global_route,stream_unit,,,,-36.3,-158.1,-2.1,,,
+16_output_station,placement,stream_unit,40840,,,33.1,0.0,-42.9,,,6838.6
+16_output_station,clock_tree,stream_unit,41952,,,-5.5,-5.5,0.6,,,6824.4
+16_output_station,global_route,stream_unit,42760,,,-13.9,-92.8,2.0,,,6892.5
+16_output_station,route,stream_unit,42760,,,-2.2,-3.8,-1.7,,0,6892.6
+16_output_station,eco,stream_unit,42769,,,-2.4,-3.9,2.2,,0,6893.4
+16_output_station,placement,shuffle_engine,5724,,,42.1,0.0,10.0,,,1220.9
+16_output_station,clock_tree,shuffle_engine,6286,,,2.1,0.0,5.9,,,967.2
+16_output_station,global_route,shuffle_engine,6325,,,5.9,0.0,5.6,0,,980.6
+16_output_station,route,shuffle_engine,6326,,,13.6,0.0,8.7,,0,980.4
+16_output_station,eco,shuffle_engine,6328,,,13.7,0.0,7.3,,0,980.6

@@ -1,42 +1,42 @@
 name,figure,value
 compute_tile,bench_cycles_per_pixel,8
-compute_tile,cell_area_um2,5796.88
+compute_tile,cell_area_um2,5796.95
 compute_tile,core_area_um2,24788.3
 compute_tile,die_area_um2,25474.2
 compute_tile,excepted_endpoints,0
 compute_tile,exceptions,2
 compute_tile,hold_slack_ns,0.005864
 compute_tile,period_ns,0.741
-compute_tile,power_mw,85.0277
-compute_tile,setup_slack_ns,0.010196
+compute_tile,power_mw,85.0181
+compute_tile,setup_slack_ns,0.01034
 compute_tile,synth_cells,35339
 compute_tile,timed_endpoints,31894
-compute_tile,wire_length_um,295629
+compute_tile,wire_length_um,295558
 shuffle_engine,bench_cycles_per_pixel,8
-shuffle_engine,cell_area_um2,646.944
-shuffle_engine,core_area_um2,154666
-shuffle_engine,die_area_um2,156377
+shuffle_engine,cell_area_um2,980.578
+shuffle_engine,core_area_um2,158175
+shuffle_engine,die_area_um2,159905
 shuffle_engine,excepted_endpoints,28
 shuffle_engine,exceptions,6
-shuffle_engine,hold_slack_ns,-0.028672
+shuffle_engine,hold_slack_ns,-0.005106
 shuffle_engine,max_delays_ns,0.741
 shuffle_engine,period_ns,0.741
-shuffle_engine,power_mw,437.975
-shuffle_engine,setup_slack_ns,0.018292
-shuffle_engine,synth_cells,2503
-shuffle_engine,timed_endpoints,7430
-shuffle_engine,wire_length_um,128548
+shuffle_engine,power_mw,439.424
+shuffle_engine,setup_slack_ns,0.016375
+shuffle_engine,synth_cells,4337
+shuffle_engine,timed_endpoints,9504
+shuffle_engine,wire_length_um,124933
 stream_unit,bench_cycles_per_pixel,8
-stream_unit,cell_area_um2,6869.53
+stream_unit,cell_area_um2,6893.35
 stream_unit,core_area_um2,26751.9
 stream_unit,die_area_um2,27681.6
 stream_unit,excepted_endpoints,2048
 stream_unit,exceptions,4
-stream_unit,hold_slack_ns,0.001241
+stream_unit,hold_slack_ns,0.002777
 stream_unit,multicycles,3
 stream_unit,period_ns,0.741
-stream_unit,power_mw,93.487
-stream_unit,setup_slack_ns,0.01007
-stream_unit,synth_cells,35170
-stream_unit,timed_endpoints,46176
-stream_unit,wire_length_um,556363
+stream_unit,power_mw,93.5544
+stream_unit,setup_slack_ns,0.003652
+stream_unit,synth_cells,35300
+stream_unit,timed_endpoints,46170
+stream_unit,wire_length_um,558427
