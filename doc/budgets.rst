@@ -189,16 +189,18 @@ on the hop meets.
 
 The third rebudget follows the top's output station (run record 16) and the flat timing of run
 record 15. ``m_axis_tready`` and ``output_held`` now come from registers of the output station,
-which stands with the input station under the stream unit's pins on the same spoke, so they take
-the input stream's window. That window now ends at 260 ps, since the input stream reached the pins
-up to 239.4 ps after the mean at SS through the station's small drivers. The output stream's data,
-valid and last keep the budgets of the other outputs. A build that let them hold only until the
-mean, since the output station comes before the mean at FF, left the top 224 delay cells in
-front of the station's skid register, because the derates on the two clock paths outweighed the
-lead. A build that also let them reach the pins 260 ps after the mean missed setup by 36 ps
-inside the stream unit's output buffer on the global routes. The result links reached
-the stream unit's pins 32.1 to 37.1 ps after the mean at FF, under their 50 ps hold budget, so the
-stream unit now repairs them down to 25 ps.
+which stands with the input station under the stream unit's pins and is clocked before the mean at
+FF as well, so they take the input stream's window. That window now ends at 260 ps, since the input
+stream reached the pins up to 239.4 ps after the mean at SS through the station's small drivers. The
+output stream's data, valid and last keep the budgets of the other outputs. A build that let them
+hold only until the mean, since the output station comes before the mean at FF, left the top 224
+delay cells in front of the station's skid register, because the derates on the two clock paths
+outweighed the lead. A build that also let them reach the pins 260 ps after the mean missed setup by
+36 ps inside the stream unit's output buffer on the global routes. The result links reached the
+stream unit's pins 32.1 to 37.1 ps after the mean at FF, under their 50 ps hold budget, so the
+stream unit now repairs them down to 25 ps. On the layout of run record 16 the input stream reaches
+the pins up to 273.0 ps after the mean at SS, over the new window, and ``rst_n`` 49.8 ps after it at
+FF, under its 50 ps; flat timing meets both hops, and both stand in the pending list.
 
 ========================================== ============ =============== ===============
 Stream unit input, after the mean          Before       Flat, measured  Now
