@@ -161,3 +161,8 @@ grew and moved the partitions against the unchanged bump grid, and the VDD figur
 Not done in this run: the input station's hop and the port registers' skew (both need the
 stations' clocks placed again), the flat hold on ``m_axis_tdata``, the input stream's budget at
 the stream unit's pins, and the bump grid against the partitions' new places.
+
+A clean run of ``.ci/run`` in a fresh clone of commit ``69958f2`` passed all 16 steps in 37.1
+minutes, beside the other runs of this record, and its stage reports equal ours but for run
+times. An earlier CI run on ``8f97129`` failed its hierarchy step on the ``rst_n`` budget, whose
+pending row was not yet committed, and was stopped.
