@@ -141,7 +141,8 @@ route_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_route.tcl
 top_stage_scripts = $(if $(filter $(1),$(PARTITIONS)),,flow/$(1)/clock_spokes.tcl flow/$(1)/repair.tcl $(LAYOUT_HOOKS))
 cts_inputs = $(call corner_setup_scripts,$(1)) $(call cts_script,$(1)) $(call top_stage_scripts,$(1)) flow/common/draw.tcl
 route_inputs = $(call corner_setup_scripts,$(1)) $(call route_script,$(1)) $(call top_stage_scripts,$(1)) \
-	flow/common/draw.tcl flow/common/stream_gds.py $(if $(filter $(1),$(ECO_LEVELS)),flow/common/eco.tcl)
+	flow/common/draw.tcl flow/common/stream_gds.py flow/common/extraction.tcl flow/common/extract.tcl \
+	$(if $(filter $(1),$(ECO_LEVELS)),flow/common/eco.tcl)
 
 # Levels whose routed database takes an ECO round on the extracted wires, and the last stage report of a level
 ECO_LEVELS := stream_unit shuffle_engine

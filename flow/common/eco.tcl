@@ -7,6 +7,7 @@ source $flow_dir/common/hold.tcl
 set stage_start [clock seconds]
 read_db $build_dir/final.odb
 source $flow_dir/common/timing.tcl
+source $flow_dir/common/extraction.tcl
 set ::clock_tree_built 1
 read_spef $build_dir/final.spef
 set parasitics_source extracted
@@ -44,6 +45,21 @@ foreach inst [[block] getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
 }
 
+# A cell's name without its threshold flavour, which changes no pin or
+# outline
+proc cell_footprint {name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {} footprint
+  return $footprint
+}
+
+# Setup on the extracted wires
+# With the sign-off extraction, the stream unit's feed outputs that carry hold
+# cells missed setup at SS by up to 5.9 ps. Their cells change only their
+# threshold flavour here, which keeps every pin and wire where it is: sized
+# with a 1 ps margin, the nets routed anew left two of them 1.4 ps short, and
+# with 5 ps the repair could not keep their hold and took every change back.
+repair_timing -setup -setup_margin 3.0 -sequence vt_swap
+
 # Output hold
 # Detailed routing left five of the stream unit's feed outputs up to 1.2 ps
 # short of their hold budget at FF. Outputs under a 2 ps margin take delay
@@ -69,7 +85,7 @@ detailed_placement
 set touched [dict create]
 foreach inst [[block] getInsts] {
   if {![dict exists $places $inst] || [$inst getLocation] ne [dict get $places $inst] \
-      || [[$inst getMaster] getName] ne [dict get $masters $inst]} {
+      || [cell_footprint [[$inst getMaster] getName]] ne [cell_footprint [dict get $masters $inst]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -109,10 +125,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_wires $build_dir/final.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[info procs port_budgets_by_corner] ne ""} {

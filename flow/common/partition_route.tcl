@@ -8,6 +8,7 @@ source $flow_dir/common/threshold.tcl
 set stage_start [clock seconds]
 read_db $build_dir/4_cts.odb
 source $flow_dir/common/timing.tcl
+source $flow_dir/common/extraction.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -75,10 +76,7 @@ detailed_route -output_drc $build_dir/5_route.drc.rpt -bottom_routing_layer $bot
 # clock buffers take their cells once more, a second root pad is added if it
 # brings the registers nearer 470 ps, and the nets of the cells that were
 # added, changed or moved are routed anew.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route_first.spef
-read_spef $build_dir/5_route_first.spef
+extract_wires $build_dir/5_route_first.spef
 set parasitics_source extracted
 global_route -start_incremental
 set places [dict create]
@@ -129,9 +127,7 @@ set antenna_violations [check_antennas -report_file $build_dir/5_route.antenna.r
 # Repair on the global routes swaps cells to SLVT for a few ps each, and most
 # of them end with slack to spare on the extracted wires. They go back to LVT
 # ahead of the fill, whose flavour follows its neighbours'.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+extract_wires $build_dir/5_route.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 recover_slvt 10.0 5.0
@@ -148,9 +144,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # Extracted timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_wires $build_dir/final.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage 5_route core_clk [dict create runtime_s [expr {[clock seconds] - $stage_start}] \

@@ -8,6 +8,7 @@ source $flow_dir/shuffle_engine/repair.tcl
 set stage_start [clock seconds]
 read_db $build_dir/4_cts.odb
 source $flow_dir/common/timing.tcl
+source $flow_dir/common/extraction.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -70,10 +71,7 @@ detailed_route -output_drc $build_dir/5_route.drc.rpt -bottom_routing_layer $bot
 # and the nets of the cells that were changed, added or moved, and those that
 # took a hold cell's loads, are routed anew. On the global routes' estimate,
 # four of the six hold cells on such paths still looked needed.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route_first.spef
-read_spef $build_dir/5_route_first.spef
+extract_wires $build_dir/5_route_first.spef
 set parasitics_source extracted
 global_route -start_incremental
 set places [dict create]
@@ -138,9 +136,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # Extracted timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_wires $build_dir/final.spef
 port_budgets_by_corner
 report_stage 5_route core_clk [dict merge [clock_figures $tap_buffer] [dict create \
   runtime_s [expr {[clock seconds] - $stage_start}] detailed_route_s $route_runtime \
