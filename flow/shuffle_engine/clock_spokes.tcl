@@ -166,7 +166,7 @@ proc clock_figures {tap_buffer} {
   set figures [dict create]
   set tap_pin [clock_pin [output_iterm $tap_buffer]]
   set groups [dict create core [core_register_pins] station [station_register_pins] hub [hub_register_pins] \
-    input [input_register_pins] output [output_register_pins] cfg [cfg_register_pins]]
+    input [input_register_pins] output [output_register_pins] port [port_register_pins] cfg [cfg_register_pins]]
   foreach corner {slow fast} {
     dict set figures tap_${corner}_ps [format %.1f [clock_arrival $tap_pin $corner]]
     foreach inst [lsort -command compare_names [partition_insts]] {
@@ -235,7 +235,7 @@ proc clock_spokes {} {
   set spokes [dict create trunk [named clock_trunk_*] stream [named clock_spoke_u_stream_*] \
     register [lindex [named clock_spoke_registers] 0] hub [lindex [named clock_spoke_hub] 0] \
     gate [named clock_spoke_gate_*] input [lindex [named clock_spoke_input] 0] \
-    output [lindex [named clock_spoke_output] 0]]
+    output [lindex [named clock_spoke_output] 0] port [lindex [named clock_spoke_ports] 0]]
   foreach tile [instances_of $tile_master] {
     dict set spokes tiles [plain_name $tile] [lindex [named clock_spoke_[plain_name $tile]] 0]
   }
@@ -246,10 +246,10 @@ proc clock_spokes {} {
 proc hand_built_clock {} {
   set spokes [clock_spokes]
   set insts [concat [dict get $spokes trunk] [dict values [dict get $spokes tiles]] [dict get $spokes stream] \
-    [list [dict get $spokes register] [dict get $spokes hub] [dict get $spokes input] [dict get $spokes output]] \
-    [dict get $spokes gate]]
+    [list [dict get $spokes register] [dict get $spokes hub] [dict get $spokes input] [dict get $spokes output] \
+    [dict get $spokes port]] [dict get $spokes gate]]
   foreach first [list [dict get $spokes register] [dict get $spokes hub] [lindex [dict get $spokes gate] 0] \
-      [dict get $spokes input] [dict get $spokes output]] {
+      [dict get $spokes input] [dict get $spokes output] [dict get $spokes port]] {
     set insts [concat $insts [spoke_pads $first]]
   }
   return $insts
@@ -264,7 +264,7 @@ proc hand_built_clock {} {
 # FF too. Returns the buffers that took another cell or were added.
 proc balance_spokes {{fast_offsets {}}} {
   global tile_pin_arrival stream_pin_arrival register_arrival hub_register_arrival input_register_arrival \
-    output_register_arrival \
+    output_register_arrival port_register_arrival \
     trunk_cells spoke_cells pad_cells tile_master stream_master
   set spokes [clock_spokes]
   set before [dict create]
@@ -295,12 +295,12 @@ proc balance_spokes {{fast_offsets {}}} {
   set gap [size_for_arrival [lindex $stream_spoke end] [list $stream_pin] $stream_targets $spoke_cells]
   puts [format "Stream spoke: %s, pin %.1f ps from its target" [lmap inst $stream_spoke {[$inst getMaster] getName}] $gap]
 
-  # Register, hub, gate and station spokes
+  # Register, hub, gate, station and port register spokes
   set registers [dict create register [station_register_pins] hub [hub_register_pins] gate [cfg_register_pins] \
-    input [input_register_pins] output [output_register_pins]]
+    input [input_register_pins] output [output_register_pins] port [port_register_pins]]
   set targets [dict create register $register_arrival hub $hub_register_arrival gate $register_arrival \
-    input $input_register_arrival output $output_register_arrival]
-  foreach spoke {register hub gate input output} {
+    input $input_register_arrival output $output_register_arrival port $port_register_arrival]
+  foreach spoke {register hub gate input output port} {
     set first [lindex [dict get $spokes $spoke] 0]
     set pins [dict get $registers $spoke]
     set spoke_targets [spoke_targets $spoke [dict get $targets $spoke] $fast_offsets $tile_fast]
@@ -344,6 +344,48 @@ proc is_output_register {inst} {
   return [expr {[string match u_output_station.* $name] || [string match output_strip_done* $name]}]
 }
 
+# The other core_clk registers on paths from the input ports or to the output
+# ports: the reset's port gate, cfg_phase and the first register of a top
+# scan chain. The register spoke put them 49 ps after the top's mean at FF,
+# against the 5% of the period that sign-off allows a port register, since
+# the stations' registers, clocked earlier, draw that mean down. Registers
+# that a port reaches only at their asynchronous reset are left out. The
+# names are taken once in a session.
+proc find_port_registers {} {
+  global port_register_names
+  set port_register_names [dict create]
+  set pins {}
+  foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_property $pin lib_pin_name] ni {RESETN SETN}} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    lappend pins {*}[get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {![[$db_inst getMaster] isBlock] && [[$db_inst getMaster] isSequential]} {
+      dict set port_register_names [$db_inst getName] 1
+    }
+  }
+}
+
+proc is_port_register {inst} {
+  global port_register_names
+  if {![info exists port_register_names]} {
+    find_port_registers
+  }
+  return [expr {![is_input_register $inst] && ![is_output_register $inst] && \
+    [dict exists $port_register_names [$inst getName]]}]
+}
+
 # The core_clk registers whose instances pass a test
 proc core_register_pins_where {test} {
   set pins {}
@@ -369,11 +411,16 @@ proc hub_register_pins {} {
   return [core_register_pins_where is_hub_register]
 }
 
+proc port_register_pins {} {
+  return [core_register_pins_where is_port_register]
+}
+
 proc station_register_pins {} {
   set pins {}
   foreach pin [core_register_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![is_hub_register $inst] && ![is_input_register $inst] && ![is_output_register $inst]} {
+    if {![is_hub_register $inst] && ![is_input_register $inst] && ![is_output_register $inst] && \
+        ![is_port_register $inst]} {
       lappend pins $pin
     }
   }
@@ -411,7 +458,7 @@ proc spoke_offsets {} {
   set stream_pin [clock_pin [[lindex [instances_of $stream_master] 0] findITerm core_clk]]
   set offsets [dict create stream [expr {[clock_arrival $stream_pin fast] - $tile_fast}]]
   foreach {spoke pins} [list register [station_register_pins] hub [hub_register_pins] gate [cfg_register_pins] \
-      input [input_register_pins] output [output_register_pins]] {
+      input [input_register_pins] output [output_register_pins] port [port_register_pins]] {
     dict set offsets $spoke [expr {[mean_arrival $pins fast] - $tile_fast}]
   }
   return $offsets

@@ -67,6 +67,7 @@ set gate [clock_gate]
 set gate_clock [$gate findITerm CLK]
 set input_loads {}
 set output_loads {}
+set port_loads {}
 foreach iterm $register_loads {
   if {[is_hub_register [$iterm getInst]]} {
     $iterm connect $hub_root
@@ -74,6 +75,8 @@ foreach iterm $register_loads {
     lappend input_loads $iterm
   } elseif {[is_output_register [$iterm getInst]]} {
     lappend output_loads $iterm
+  } elseif {[is_port_register [$iterm getInst]]} {
+    lappend port_loads $iterm
   } elseif {$iterm ne $gate_clock} {
     $iterm connect $register_root
   }
@@ -113,6 +116,14 @@ set output_root [output_net $output_spoke]
 foreach iterm $output_loads {
   $iterm connect $output_root
 }
+
+# The port registers take a spoke of their own too, off the trunk's third
+# stage, which stands by them at the spine's south end.
+set port_spoke [clock_buffer clock_spoke_ports BUFx4_ASAP7_75t_L $port_net [lindex $trunk_path 0]]
+set port_root [output_net $port_spoke]
+foreach iterm $port_loads {
+  $iterm connect $port_root
+}
 detailed_placement
 
 # Register trees
@@ -123,7 +134,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 {*}$::clock_tree_options \
   -clk_nets [list [$register_root getName] [$hub_root getName] [$gated_net getName] [$input_root getName] \
-  [$output_root getName]]
+  [$output_root getName] [$port_root getName]]
 
 # Trunk
 set trunk [chain_along clock_trunk BUFx12f_ASAP7_75t_L $port_net $trunk_path $trunk_stages]
@@ -138,17 +149,27 @@ set input [lindex [input_iterms $input_spoke] 0]
 $input disconnect
 $input connect [output_net [lindex $trunk 0]]
 
-# The output station's spoke starts at the trunk's second stage. Its ports'
-# hold in flat timing counts from the mean of every register of the engine,
-# most of them the tiles', whose paths lose less of their delay from SS to FF
-# than a spoke of pads does. Off the trunk's first stage the station came
-# 57 ps before that mean at FF, and flat hold on m_axis_tdata missed by 15 ps;
-# off the second it misses by 9 ps. Off the third, setup on the global routes
-# missed by 34 ps.
+# The output station's spoke starts at the trunk's third stage, with no pads,
+# and so stands at the top's mean at both corners. Off the second stage it came
+# 10 ps before the mean at FF and the hub 18 ps after it, and the register
+# nearest the mean, from which the port budgets count, moved from one group to
+# the other between extractions and took the ports' earliest arrival 26 ps
+# with it. Flat hold on m_axis_tdata, which counts from the mean of every
+# register of the engine, also missed by 9 ps off the second stage and by
+# 15 ps off the first.
 set input [lindex [input_iterms $output_spoke] 0]
 $input disconnect
-$input connect [output_net [lindex $trunk 1]]
-$output_spoke setLocation {*}[[lindex $trunk 1] getLocation]
+$input connect [output_net [lindex $trunk 2]]
+$output_spoke setLocation {*}[[lindex $trunk 2] getLocation]
+
+# The port registers' spoke starts at the trunk's third stage. A spoke of
+# pads reaches its registers later at SS against the others than at FF, and
+# more of the trunk's wire in its path keeps the port registers near the
+# top's mean at both corners.
+set input [lindex [input_iterms $port_spoke] 0]
+$input disconnect
+$input connect [output_net [lindex $trunk 2]]
+$port_spoke setLocation {*}[[lindex $trunk 2] getLocation]
 
 # Partition spokes
 foreach tile $tiles {

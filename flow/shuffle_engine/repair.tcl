@@ -14,7 +14,10 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 
 proc repair_setup_and_hold {margin} {
   repair_timing -setup -setup_margin $margin
+  repair_hold $margin
+}
 
+proc repair_hold {margin} {
   set hold_cells [get_lib_cells */HB*]
   unset_dont_use $hold_cells
   unset_case_analysis [get_ports scan_en]

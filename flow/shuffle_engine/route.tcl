@@ -80,6 +80,15 @@ foreach inst [[block] getInsts] {
 }
 set resized [balance_spokes $fast_offsets]
 set joined [take_out_spare_hold_cells 5.0 10.0]
+
+# Hold on the extracted wires
+# The global routes' estimate met hold on the input stream's hop into the
+# stream unit by 7 ps at FF, where the extracted wires missed it by 5 ps. Ends
+# under the margin here take delay cells, with setup kept as it is. The port
+# budgets are taken again first, from the spokes as they now stand: from the
+# stage's start they left scan_in[9] 3 ps short of the stream unit's hold.
+port_budgets_by_corner
+repair_hold 3.0
 detailed_placement
 set touched [dict create]
 foreach net $joined {

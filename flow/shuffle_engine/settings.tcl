@@ -71,10 +71,12 @@ set hub_register_arrival 462.0
 # took 589 delay cells of 42 to 69 ps (8.2%).
 set input_register_arrival 440.0
 set input_register_window 10.0
-# The output stream's station is aimed with the other registers. Its spoke,
-# built like the input station's, still comes some 20 ps before the mean at
-# FF, which suits its hops from the stream unit.
+# The output stream's station is aimed with the other registers. Its spoke
+# starts late on the trunk and needs no pads.
 set output_register_arrival 470.0
+# The port registers are aimed at the top's mean at SS, which the stations
+# draw below 470 ps.
+set port_register_arrival 462.0
 set trunk_stages 4
 set stream_spoke_stages 3
 set gate_spoke_stages 2
