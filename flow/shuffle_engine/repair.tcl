@@ -106,7 +106,7 @@ proc nearest_mean {pins corner} {
   return $nearest
 }
 
-proc port_budgets_by_corner {} {
+proc port_budgets_by_corner {{input_lateness 0.0}} {
   set references [dict create]
   foreach {domain pins} [list core [core_register_pins] cfg [cfg_register_pins]] {
     foreach {bound corner} {max slow min fast} {
@@ -120,9 +120,12 @@ proc port_budgets_by_corner {} {
   foreach line $lines {
     if {[regexp {^set \w+ \[get_ports } $line]} {
       uplevel #0 $line
-    } elseif {[regexp {^(set_(?:input|output)_delay) \{\*\}\$(core|cfg)_outside -(max|min) (.*)$} $line -> command domain bound rest]} {
+    } elseif {[regexp {^(set_(?:input|output)_delay) \{\*\}\$(core|cfg)_outside -(max|min) (\S+) (.*)$} $line -> command domain bound delay ports]} {
       set reference [list -clock ${domain}_clk -reference_pin [dict get $references $domain $bound]]
-      uplevel #0 "$command $reference -$bound $rest"
+      if {$command eq "set_input_delay" && $bound eq "max"} {
+        set delay [expr {$delay + $input_lateness}]
+      }
+      uplevel #0 "$command $reference -$bound $delay $ports"
       incr applied
     }
   }

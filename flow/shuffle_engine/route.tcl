@@ -89,6 +89,16 @@ set joined [take_out_spare_hold_cells 5.0 10.0]
 # stage's start they left scan_in[9] 3 ps short of the stream unit's hold.
 port_budgets_by_corner
 repair_hold 3.0
+
+# Input ports against the engine's mean
+# Flat timing counts the input budgets from the mean of every register of the
+# engine, which the tiles hold about 15 ps after the top's own at SS, and
+# there m_axis_tready reached the output station 4.3 ps late. Setup is
+# repaired here with the inputs' latest arrival 15 ps later, keeping the hold
+# cells, and the budgets are then set back.
+port_budgets_by_corner 15.0
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+port_budgets_by_corner
 detailed_placement
 set touched [dict create]
 foreach net $joined {
