@@ -7,7 +7,10 @@ plans, and the design's own hazards. Each fault below was shown with its failing
 was changed. A second review of the plan found the next four cases. The last four rows come from a
 review of the input stream's station, which the top gained after its sign-off run found the first
 of them, and which was reviewed cycle by cycle against the RTL before its layout. The three rows
-after them come the same way from the output stream's station. The last column names
+after them come the same way from the output stream's station. The last six rows come from a
+review of the top's clock spokes, made from the requirements and the plan alone after the port
+registers and the output station moved to spokes off the trunk's third stage; the layout of run
+record 17 settles four of them by measurement. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the fix; where that run has not
 been made yet, the column says so.
 
@@ -81,4 +84,26 @@ last beat on the edge that closed it      the port takes the beat with          
                                           0 after the reset.
 Reset table left out the output station   A core reset with two beats in the station    low      The table names the stream stations.            review only
                                           loses them, which the table did not say.
+Port registers and output station late    A spoke that is mostly trunk wire scales less medium   None to the plan. The trunk's own buffers and   flow clock figures and top sign-off
+at FF                                     from SS to FF than the path to the mean: with          the spokes' few pads scale like the rest:       port skew at SS, TT and FF (run
+                                          cell delay halved, up to 52 ps after the mean          measured 5.7 ps (port registers) and 0.7 ps     record 17)
+                                          at FF, against 37 ps for a port register.              (output station) after the mean at FF.
+Input station outside the port registers' The station's flops stand 35 to 45 ps         medium   The stations are clocked apart on purpose for   top sign-off clocks check (run record
+window                                    before the mean at FF, past 5% of the period.          their ports' timing and are listed so, with     17)
+                                                                                                 the reason, in the top's sign-off
+                                                                                                 configuration; the plan now says so.
+``core_clk`` skew over 120 ps at FF       Input station 45 ps before the top's mean and medium   None: flat timing measures 73.9 ps at SS and    flat insertion and skew report (run
+                                          the stream unit's registers 60 ps after it:            96.8 ps at FF over the hierarchy, SRAM pins     record 17)
+                                          105 ps, 122 ps with OCV.                               included.
+Station hop into the stream unit had no   The station launches about 40 ps before the   medium   The stream unit's input stream window starts    flat hold on the hop +6.2 ps at FF
+hold budget in the plan                   mean at FF, so the stream unit must repair             at -30 ps after the mean, and the plan now      (run record 17)
+                                          for an earliest arrival near the mean less             points to the partition budgets.
+                                          45 ps.
+Port budgets' reference jumped between    With the mean between two groups, the         medium   The output station's 518 registers stand at     top sign-off slack and the flow's
+extractions                               register nearest it moved 26 ps between two            the mean at FF (269.1 to 272.1 ps against       budget references (run record 17)
+                                          extractions, and the inputs' earliest                  270.2 ps), and the route stage takes the
+                                          arrival with it.                                       budgets again after the first extraction.
+``cfg_clk`` window wider than the core    470 +/- 40 ps reaches 510 ps, later than any  low      None to the design: the window is the flow's    flat insertion report (run record 17)
+window                                    core window, against "inside the core                  tolerance; the ``cfg_clk`` registers measure
+                                          window".                                               471.9 to 472.9 ps at SS.
 ========================================= ============================================= ======== =============================================== =======================================

@@ -205,20 +205,37 @@ The top's trunk runs from the pin at the southwest corner to one tap at the hub.
 spokes of matched delay go to each tile's clock pin, to the stream unit's clock pin and to the
 top's own station clusters. Only the trunk, about 200 ps, is common to two partitions, so about
 280 ps of every sink path is uncommon, and 5% OCV on it costs about 28 ps on every path between
-partitions. The stations of the two streams are the one exception: they stand by the clock pin,
-some 400 um from the tap, and each takes a spoke of its own off the trunk's first stage, built of
-short buffers. The input station is aimed 30 ps before the other registers at SS. Its ports'
-earliest arrival counts from the registers' mean, and the derates fall on both clock paths with
-no common path credited, so a station at the mean needed a delay cell or two on every port. The
-output station is aimed at the mean at SS. Spokes of this kind lose more of their delay from SS
-to FF than the others, so at FF both stations come before the mean, which suits their hops.
+partitions. The stations of the two streams and the port registers are the exceptions, since
+they stand far from the hub: the stations by the clock pin, some 400 um from the tap, and the
+port registers at the spine's south end. The input station takes a spoke of its own off the
+trunk's first stage, built of short buffers, and is aimed 30 ps before the other registers at
+SS. Its ports' earliest arrival counts from the registers' mean, and the derates fall on both
+clock paths with no common path credited, so a station at the mean needed a delay cell or two on
+every port. A spoke of short buffers loses more of its delay from SS to FF than the others, so at
+FF this station comes about 40 ps before the mean, which its hops into the stream unit allow for
+(their hold budget is -30 ps, see the partition budgets). Both stations are clocked apart from
+the mean on purpose, for their ports' timing, and the top's sign-off configuration lists them as
+such, with that reason, so that the port registers' window around the mean does not apply to
+them.
+
+The output station and the port registers (the core_clk registers on paths from or to the
+ports, the stations' aside: the reset's port gate, ``cfg_phase`` and the first register of a top
+scan chain) take spokes off the trunk's third stage. These spokes are mostly the trunk's wire and
+need few or no short buffers, so their registers stay near the mean at both corners. That keeps
+the port registers within the 5% of the period that sign-off allows them around the mean, and it
+puts a large group of registers at the mean at FF. The port budgets count from the register
+nearest the mean, and with the top's registers in two groups at FF and the mean between them,
+that register moved from one group to the other between two extractions and shifted the inputs'
+earliest arrival by 26 ps. The budget below names SS only. The measured arrivals at FF, and the
+skew over the hierarchy at both corners, are tabled in the partition budgets.
 
 =============================== ======================== ======================
 Sinks                           Arrival at partition pin Arrival at the sinks
 =============================== ======================== ======================
 tile registers                  220 ps                   470 +/- 25 ps
 stream unit registers           290 ps                   470 +/- 25 ps
-top stations and port registers                          470 +/- 25 ps
+top stations                                             470 +/- 25 ps
+top port registers                                       462 +/- 25 ps
 input stream station                                     440 +/- 10 ps
 SRAM clock pins, every level                             425 +/- 15 ps
 ``cfg_clk`` registers                                    470 +/- 40 ps
