@@ -10,7 +10,11 @@ HIERARCHY_DIR := build/own_checks/hierarchy
 FINAL_FROM ?= flow
 FINAL_ROOT ?= build
 final_netlist = $(if $(filter signoff,$(FINAL_FROM)),build/signoff-$(1)/layout/final.v,$(FINAL_ROOT)/$(1)/final.v)
-final_spef = $(if $(filter signoff,$(FINAL_FROM)),build/signoff-$(1)/parasitics/$(2).spef,$(FINAL_ROOT)/$(1)/final.spef)
+final_spef = $(if $(filter signoff,$(FINAL_FROM)),build/signoff-$(1)/parasitics/$(signoff_corner_$(2)).spef,$(FINAL_ROOT)/$(1)/final.spef)
+
+# The sign-off run names its corners by process
+signoff_corner_slow := SS
+signoff_corner_fast := FF
 final_def = $(FINAL_ROOT)/$(1)/final.def
 
 # Level that is timed flat: the top with every partition, or one partition alone
