@@ -81,3 +81,11 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 16_output_station,global_route,shuffle_engine,6325,,,5.9,0.0,5.6,0,,980.6
 16_output_station,route,shuffle_engine,6326,,,13.6,0.0,8.7,,0,980.4
 16_output_station,eco,shuffle_engine,6328,,,13.7,0.0,7.3,,0,980.6
+17_extraction_and_port_clocks,route,compute_tile,37907,,,7.0,0.0,4.0,,0,5797.1
+17_extraction_and_port_clocks,route,stream_unit,42760,,,-5.9,-10.8,0.7,,0,6892.7
+17_extraction_and_port_clocks,eco,stream_unit,42763,,,0.9,0.0,2.6,,0,6893.0
+17_extraction_and_port_clocks,placement,shuffle_engine,5739,,,35.5,0.0,9.3,,,1221.8
+17_extraction_and_port_clocks,clock_tree,shuffle_engine,6389,,,2.3,0.0,5.1,,,973.5
+17_extraction_and_port_clocks,global_route,shuffle_engine,6396,,,1.8,0.0,5.6,1,,974.3
+17_extraction_and_port_clocks,route,shuffle_engine,6403,,,15.5,0.0,3.2,,0,974.5
+17_extraction_and_port_clocks,eco,shuffle_engine,6405,,,15.5,0.0,3.3,,0,975.0

@@ -13,19 +13,19 @@ compute_tile,synth_cells,35339
 compute_tile,timed_endpoints,31894
 compute_tile,wire_length_um,295559
 shuffle_engine,bench_cycles_per_pixel,8
-shuffle_engine,cell_area_um2,980.578
+shuffle_engine,cell_area_um2,975.008
 shuffle_engine,core_area_um2,158175
 shuffle_engine,die_area_um2,159905
 shuffle_engine,excepted_endpoints,28
 shuffle_engine,exceptions,6
-shuffle_engine,hold_slack_ns,-0.005106
+shuffle_engine,hold_slack_ns,0.003305
 shuffle_engine,max_delays_ns,0.741
 shuffle_engine,period_ns,0.741
-shuffle_engine,power_mw,439.424
-shuffle_engine,setup_slack_ns,0.016375
+shuffle_engine,power_mw,439.524
+shuffle_engine,setup_slack_ns,0.015663
 shuffle_engine,synth_cells,4337
 shuffle_engine,timed_endpoints,9504
-shuffle_engine,wire_length_um,124933
+shuffle_engine,wire_length_um,125680
 stream_unit,bench_cycles_per_pixel,8
 stream_unit,cell_area_um2,6892.99
 stream_unit,core_area_um2,26751.9
