@@ -43,11 +43,11 @@ build/$(1)/$(2).sha256: FORCE
 endef
 
 floorplan_inputs = $(call setup_scripts,$(1)) flow/$(1)/floorplan.tcl flow/$(1)/scan_swap.tcl \
-	flow/common/scan.tcl flow/common/draw.tcl
-pdn_inputs = $(call setup_scripts,$(1)) flow/$(1)/pdn.tcl flow/common/draw.tcl
+	flow/common/scan.tcl flow/common/draw.tcl flow/common/read_views.tcl
+pdn_inputs = $(call setup_scripts,$(1)) flow/$(1)/pdn.tcl flow/common/draw.tcl flow/common/read_views.tcl
 place_inputs = $(call setup_scripts,$(1)) flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl \
 	flow/common/scan.tcl flow/common/ports.tcl flow/common/timing.tcl flow/common/report.tcl \
-	flow/common/draw.tcl $(SDC_FILES_$(1)_func) /opt/signoff/sdc.tcl
+	flow/common/draw.tcl flow/common/read_views.tcl $(SDC_FILES_$(1)_func) /opt/signoff/sdc.tcl
 abstract_inputs = $(call setup_scripts,$(1)) flow/common/abstract.tcl
 view_inputs = $(call setup_scripts,$(1)) flow/common/timing_view.tcl $(SDC_FILES_$(1)_func) /opt/signoff/sdc.tcl
 
@@ -72,7 +72,7 @@ floorplan-$(1): build/$(1)/1_floorplan.odb
 pdn-$(1): build/$(1)/2_pdn.odb
 place-$(1): build/$(1)/3_place.odb
 
-check-floorplan-$(1): build/$(1)/3_place.odb scripts/check_floorplan.tcl
+check-floorplan-$(1): build/$(1)/3_place.odb scripts/check_floorplan.tcl flow/common/read_views.tcl
 	$(call layout_env,$(1)) DEF=build/$(1)/3_place.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
@@ -139,9 +139,9 @@ corner_setup_scripts = flow/common/corners.tcl flow/common/procs.tcl flow/$(1)/s
 cts_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_cts.tcl,flow/$(1)/cts.tcl)
 route_script = $(if $(filter $(1),$(PARTITIONS)),flow/common/partition_route.tcl,flow/$(1)/route.tcl)
 top_stage_scripts = $(if $(filter $(1),$(PARTITIONS)),,flow/$(1)/clock_spokes.tcl flow/$(1)/repair.tcl $(LAYOUT_HOOKS))
-cts_inputs = $(call corner_setup_scripts,$(1)) $(call cts_script,$(1)) $(call top_stage_scripts,$(1)) flow/common/draw.tcl
+cts_inputs = $(call corner_setup_scripts,$(1)) $(call cts_script,$(1)) $(call top_stage_scripts,$(1)) flow/common/draw.tcl flow/common/read_views.tcl
 route_inputs = $(call corner_setup_scripts,$(1)) $(call route_script,$(1)) $(call top_stage_scripts,$(1)) \
-	flow/common/draw.tcl flow/common/stream_gds.py flow/common/extraction.tcl flow/common/extract.tcl \
+	flow/common/draw.tcl flow/common/read_views.tcl flow/common/stream_gds.py flow/common/extraction.tcl flow/common/extract.tcl \
 	$(if $(filter $(1),$(ECO_LEVELS)),flow/common/eco.tcl)
 
 # Levels whose routed database takes an ECO round on the extracted wires, and the last stage report of a level

@@ -1,16 +1,7 @@
 # Pictures of a saved stage, drawn from its DEF
 
 set platform_dir $::env(PLATFORM_DIR)
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram_256x128 fakeram7_64x256} {
-  read_lef $platform_dir/lef/$macro.lef
-}
-foreach partition_lef [split [string trim $::env(PARTITION_LEFS)]] {
-  read_lef $partition_lef
-}
+source [file dirname [info script]]/read_views.tcl
 read_def $::env(DEF)
 
 set picture $::env(PICTURE)
