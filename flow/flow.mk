@@ -14,7 +14,7 @@ VIEW_CORNERS = slow typical fast
 ROUTED_LEVELS = compute_tile stream_unit shuffle_engine
 view_stage = $(if $(filter $(1),$(ROUTED_LEVELS)),final,3_place)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-setup_scripts = flow/common/setup.tcl flow/common/procs.tcl flow/$(1)/settings.tcl
+setup_scripts = flow/common/setup.tcl flow/common/read_views.tcl flow/common/procs.tcl flow/$(1)/settings.tcl
 
 # The top is placed against the partitions' abstracts and slow views, and times the fast views too
 # from the clock tree on

@@ -8,17 +8,7 @@ set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 file mkdir $build_dir
 
-# Technology and cells
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram_256x128 fakeram7_64x256} {
-  read_lef $platform_dir/lef/$macro.lef
-}
-foreach partition_lef [split [string trim $::env(PARTITION_LEFS)]] {
-  read_lef $partition_lef
-}
+source $flow_dir/common/read_views.tcl
 
 # Cell views of one corner
 # The fakerams have a single view, which serves every corner.
