@@ -158,7 +158,9 @@ caught 27 of 30 and 20 of 20 at the top, with the same three survivors as before
 
 A clean run of ``.ci/run`` in a fresh clone of commit ``81a36e9`` passed all 16 steps in 34.4
 minutes, beside the top's sign-off run, and its stage reports of the three routed levels equal
-ours but for run times.
+ours but for run times. A second, of commit ``aaae032`` after the flow's scripts took their LEF
+list from one file, passed all 16 in 35.2 minutes with nothing else running, with the same stage
+reports.
 
 Not done in this run: the stream unit's ``rst_n`` budget, and the stream unit's two mutant
 survivors, which are described in the README.
