@@ -26,6 +26,31 @@ proc repair_hold {margin} {
   set_dont_use $hold_cells
 }
 
+# Partition pins whose budget asks for a later arrival than the hold check of
+# the partition's timing view (pin_hold_margins in the settings). Each pin
+# under its margin takes the delay chain that meets the margin with the most
+# setup left, in front of the pin alone.
+proc repair_pin_hold {setup_margin} {
+  set candidates {}
+  foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    lappend candidates [list ${cell}_ASAP7_75t_R] [list ${cell}_ASAP7_75t_R ${cell}_ASAP7_75t_R]
+  }
+  foreach {name margin} $::pin_hold_margins {
+    set pin [get_pins $name]
+    set before [get_property $pin slack_min]
+    if {$before >= $margin} {
+      continue
+    }
+    set chain [choose_delay_chain $pin [list $pin] $setup_margin $margin $candidates]
+    if {$chain ne ""} {
+      insert_delay_chain [list $pin] $chain hold_pin
+      set_dont_touch [get_cells hold_pin*]
+    }
+    puts [format "Pin hold: %s from %.1f to %.1f ps against %.1f ps, chain {%s}" $name $before \
+      [get_property $pin slack_min] $margin $chain]
+  }
+}
+
 # Hold cells that the tree stage's repair put on a path can outlive their need
 # once the spokes are balanced again on the global routes, and then cost setup
 # at SS: two cells on the output station's port paths left m_axis_tdata 11 ps

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/stage_report.tcl
 source $flow_dir/common/ports.tcl
+source $flow_dir/common/hold.tcl
 source $flow_dir/shuffle_engine/clock_spokes.tcl
 source $flow_dir/shuffle_engine/repair.tcl
 set stage_start [clock seconds]
@@ -89,6 +90,7 @@ set joined [take_out_spare_hold_cells 5.0 10.0]
 # stage's start they left scan_in[9] 3 ps short of the stream unit's hold.
 port_budgets_by_corner
 repair_hold 3.0
+repair_pin_hold 20.0
 
 # Input ports against the engine's mean
 # Flat timing counts the input budgets from the mean of every register of the

@@ -80,3 +80,11 @@ set port_register_arrival 462.0
 set trunk_stages 4
 set stream_spoke_stages 3
 set gate_spoke_stages 2
+
+# Routing
+# The stream unit's rst_n budget asks for the pin's earliest arrival 50 ps
+# after the stream unit's mean register arrival at FF, which the top sees
+# only through the hold check of the stream unit's timing view. On the layout
+# of run record 17 that check met by 12.3 ps with rst_n 32.3 ps after the
+# mean in flat timing, so a slack of 30 ps meets the budget. We ask for 35.
+set pin_hold_margins {u_stream/rst_n 35.0}
