@@ -126,7 +126,7 @@ prove-%: $$(NETLIST_$$*) $$(call last_netlist,$$*)
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory check-hierarchy FINAL_FROM=signoff
 	$(MAKE) --no-print-directory check-top-ir
-	$(MAKE) --no-print-directory check-scan check-exchange check-xprop
+	$(MAKE) --no-print-directory check-scan check-exchange check-xprop check-four-state
 
 # The top's sign-off reads the partitions' views of every corner, the typical one too, which the
 # top's layout does not need.
@@ -175,7 +175,7 @@ PARTITION_LEFS := $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef)
 NETLIST_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef) $(PARTITION_LEFS)
 
-.PHONY: check-xprop check-scan check-exchange
+.PHONY: check-xprop check-four-state check-scan check-exchange
 
 # Reset from an unknown start, with the resets released together or 5 cycles apart
 XPROP_DIR := $(OWN_DIR)/xprop
@@ -198,6 +198,29 @@ check-xprop:
 				faults=1; \
 			fi; \
 		done; \
+	done; \
+	exit $$faults
+
+# The bench in four states, every register starting unknown
+FOUR_STATE_DIR := $(OWN_DIR)/four_state
+BENCH_FILES := $(shell python3 scripts/designs.py files --bench designs/shuffle_engine.json)
+BENCH_RUNS := $(shell python3 scripts/designs.py runs designs/shuffle_engine.json)
+FOUR_STATE_SOURCES := $(RTL_shuffle_engine) $(MACRO_MODELS) tb/macros/ICGx1_ASAP7_75t_R.sv
+
+# $(call run_four_state,BENCH_FILES,PLUSARGS,LOG)
+run_four_state = timeout $(OWN_TIMEOUT) $(call simulate_four_state,shuffle_engine_tb,1,$(FOUR_STATE_SOURCES) $(1),$(2)) > $(3) 2>&1
+
+check-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@faults=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(FOUR_STATE_DIR)/$${run#+test=}.log; \
+		if $(call run_four_state,$(BENCH_FILES),$$run,$$log) && grep -q '^BENCH PASS' $$log; then \
+			echo "four-state $$run: pass"; \
+		else \
+			echo "four-state $$run: $$(grep -h -m 1 '^BENCH FAIL' $$log || tail -n 1 $$log)" >&2; \
+			faults=1; \
+		fi; \
 	done; \
 	exit $$faults
 
@@ -261,6 +284,10 @@ test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PAR
 	patch -s -d $(OWN_DIR)/tests -p1 < tests/cases/check_xprop/bresp_without_reset.patch
 	! $(call run_xprop,$(addprefix $(OWN_DIR)/tests/,$(RTL_shuffle_engine)),+release=together,$(OWN_DIR)/tests/xprop.log)
 	grep -q "xprop together: s_axil_bresp is unknown" $(OWN_DIR)/tests/xprop.log
+	mkdir -p $(OWN_DIR)/tests/tb && cp $(BENCH_FILES) $(OWN_DIR)/tests/tb/
+	patch -s -d $(OWN_DIR)/tests -p1 < tests/cases/check_four_state/reset_from_time_zero.patch
+	! $(call run_four_state,$(addprefix $(OWN_DIR)/tests/,$(BENCH_FILES)),+test=registers,$(OWN_DIR)/tests/four_state.log)
+	grep -q "BENCH FAIL port rule: s_axis_tready is not low in core reset" $(OWN_DIR)/tests/four_state.log
 	python3 tests/cases/check_scan/cut_connection.py $(NETLIST_DIR)/compute_tile.v $(OWN_DIR)/tests/cut_connection.v
 	! $(call scan_shift,$(OWN_DIR)/tests/cut_connection.v,compute_tile,0 1,,$(OWN_DIR)/tests/cut_connection) \
 		2> $(OWN_DIR)/tests/scan.err
@@ -286,7 +313,7 @@ test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PAR
 # by side, at 4 threads each.
 CI_STEPS ?= designs=check-designs +function=mutants synthesis=synth layout=ci-layout \
 	placed=check-placed routed=check-routed +early=early +equivalence=prove own-checks=test-checks \
-	xprop=check-xprop scan=check-scan exchange=check-exchange hierarchy=check-hierarchy \
+	xprop=check-xprop four-state=check-four-state scan=check-scan exchange=check-exchange hierarchy=check-hierarchy \
 	hierarchy-tests=test-hierarchy-checks floorplan=check-floorplan floorplan-test=test-check-floorplan
 
 ci-layout:

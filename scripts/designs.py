@@ -14,7 +14,12 @@ def load(path):
 
 
 def files(args):
-    print(" ".join(load(args.design)["files"]))
+    design = load(args.design)
+    print(" ".join(design["bench"]["files"] if args.bench else design["files"]))
+
+
+def runs(args):
+    print(" ".join(load(args.design)["bench"]["plusargs"]))
 
 
 def check(args):
@@ -54,8 +59,12 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
     listing = commands.add_parser("files")
+    listing.add_argument("--bench", action="store_true", help="the bench's files rather than the design's")
     listing.add_argument("design")
     listing.set_defaults(run=files)
+    bench_runs = commands.add_parser("runs")
+    bench_runs.add_argument("design")
+    bench_runs.set_defaults(run=runs)
     checking = commands.add_parser("check")
     checking.add_argument("top")
     checking.add_argument("partitions", nargs="*")

@@ -896,6 +896,10 @@ module shuffle_engine_tb;
     run = new();
 
     // Common reset at start
+    // Driven after a rising edge like every other input, so that it reaches the pins on a falling
+    // edge. From time zero it reached them on the first rising edge, which the port checker counts
+    // as an edge in reset, while the port gate still held its unknown start value.
+    @(posedge core_clk);
     #(drive_delay);
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
