@@ -89,3 +89,5 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 17_extraction_and_port_clocks,global_route,shuffle_engine,6396,,,1.8,0.0,5.6,1,,974.3
 17_extraction_and_port_clocks,route,shuffle_engine,6403,,,15.5,0.0,3.2,,0,974.5
 17_extraction_and_port_clocks,eco,shuffle_engine,6405,,,15.5,0.0,3.3,,0,975.0
+18_stream_reset_budget_and_four_state_bench,route,shuffle_engine,6404,,,15.5,0.0,3.2,,0,974.6
+18_stream_reset_budget_and_four_state_bench,eco,shuffle_engine,6406,,,15.5,0.0,3.3,,0,975.1

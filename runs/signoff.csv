@@ -7,13 +7,13 @@ compute_tile,excepted_endpoints,0
 compute_tile,exceptions,2
 compute_tile,hold_slack_ns,0.005864
 compute_tile,period_ns,0.741
-compute_tile,power_mw,85.0218
+compute_tile,power_mw,85.0196
 compute_tile,setup_slack_ns,0.010122
 compute_tile,synth_cells,35339
 compute_tile,timed_endpoints,31894
 compute_tile,wire_length_um,295559
 shuffle_engine,bench_cycles_per_pixel,8
-shuffle_engine,cell_area_um2,975.008
+shuffle_engine,cell_area_um2,975.081
 shuffle_engine,core_area_um2,158175
 shuffle_engine,die_area_um2,159905
 shuffle_engine,excepted_endpoints,28
@@ -21,11 +21,11 @@ shuffle_engine,exceptions,6
 shuffle_engine,hold_slack_ns,0.003305
 shuffle_engine,max_delays_ns,0.741
 shuffle_engine,period_ns,0.741
-shuffle_engine,power_mw,439.524
+shuffle_engine,power_mw,439.514
 shuffle_engine,setup_slack_ns,0.015663
 shuffle_engine,synth_cells,4337
 shuffle_engine,timed_endpoints,9504
-shuffle_engine,wire_length_um,125680
+shuffle_engine,wire_length_um,125681
 stream_unit,bench_cycles_per_pixel,8
 stream_unit,cell_area_um2,6892.99
 stream_unit,core_area_um2,26751.9
@@ -35,7 +35,7 @@ stream_unit,exceptions,4
 stream_unit,hold_slack_ns,0.00283
 stream_unit,multicycles,3
 stream_unit,period_ns,0.741
-stream_unit,power_mw,93.5593
+stream_unit,power_mw,93.5585
 stream_unit,setup_slack_ns,0.010425
 stream_unit,synth_cells,35300
 stream_unit,timed_endpoints,46170
