@@ -242,6 +242,14 @@ SRAM clock pins                 425 +/- 15 ps    407.7 to 431.9 ps   254.4 to 29
 The stream unit's SRAM clock pins stand up to 2.3 ps before their window at SS (407.7 ps), and
 every other group is inside its budget. ``core_clk`` skew over the hierarchy is 73.9 ps at SS and
 96.8 ps at FF. The input stream now reaches the stream unit's pins at most 223.1 ps after the
-mean at SS, inside its 260 ps window. ``rst_n`` reaches them 32.3 ps after the mean at FF, under
-its 50 ps budget, since the reset stations' spoke comes 16 ps earlier at FF than before; flat hold
-on that hop meets, and the row stays in the pending list.
+mean at SS, inside its 260 ps window. ``rst_n`` reached them 32.3 ps after the mean at FF, under
+its 50 ps budget, since the reset stations' spoke came 16 ps earlier at FF than before.
+
+The top sees a partition's hold budget only through the hold check of the partition's timing
+view, which asks for less: on that layout the check met by 12.3 ps on ``rst_n``. The budget is
+50 ps after the stream unit's mean register arrival at FF, and the view's check counts from the
+unit's clock pin and its own inside path, so a check slack of 30 ps meets the budget there. The
+top's route stage now gives each pin that its settings list (``pin_hold_margins``) the delay
+chain that brings the view's check to the listed margin, 35 ps for ``rst_n``. One HB2xp67 cell
+brings ``rst_n`` to 52.6 ps after the mean in flat timing (run record 18), and every other group
+of the table above is unchanged.

@@ -253,8 +253,11 @@ hop budget: a partition output reaches its pin within 180 ps of the mean clock a
 arrives at the pin at most 500 ps after it, and the top's wire and station take the rest of the
 741 ps. Each port also has a hold budget, the earliest arrival that the partition repairs for
 (first about 50 ps after the mean at FF, now 10 ps at the compute tile's inputs), so that hold on a
-hub hop is repaired inside the partition. The budgets are tabled in the partition budgets
-document, and flat timing replaces them with measured figures.
+hub hop is repaired inside the partition. The top's own repair sees a partition only through its
+timing view, whose hold checks ask for less than these budgets, so a pin that flat timing finds
+early takes delay cells at the top, with a margin named in the top's settings (the stream unit's
+``rst_n``). The budgets are tabled in the partition budgets document, and flat timing replaces
+them with measured figures.
 
 Exchange latency, in ``core_clk`` edges from the pointwise output register of tile ``g``: the
 tile's exchange output register (1), the hub station (2), tile ``k``'s exchange input register
