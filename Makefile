@@ -308,16 +308,17 @@ test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PAR
 	grep -q "pair 0 to 2: 7 edges, over the limit of 6" $(OWN_DIR)/tests/exchange.err
 
 # Continuous integration
-# Steps marked + run beside the steps after them: the mutants beside the layout, and the early
-# sign-off checks and proofs beside the project's own checks. The two partitions are laid out side
-# by side, at 4 threads each.
+# Steps marked + run beside the steps after them: the mutants beside the layout, and the top's early
+# sign-off checks and the proofs beside the project's own checks. The two partitions are laid out
+# side by side, at 4 threads each, and their early sign-off checks run beside their routing, in the
+# layout step.
 CI_STEPS ?= designs=check-designs +function=mutants synthesis=synth layout=ci-layout \
-	placed=check-placed routed=check-routed +early=early +equivalence=prove own-checks=test-checks \
+	placed=check-placed routed=check-routed +early=early-shuffle_engine +equivalence=prove own-checks=test-checks \
 	xprop=check-xprop four-state=check-four-state scan=check-scan exchange=check-exchange hierarchy=check-hierarchy \
 	hierarchy-tests=test-hierarchy-checks floorplan=check-floorplan floorplan-test=test-check-floorplan
 
 ci-layout:
-	$(MAKE) --no-print-directory -j 2 layout
+	$(MAKE) --no-print-directory -j 3 layout $(addprefix early-,$(PARTITIONS))
 
 ci:
 	scripts/run_steps $(CI_STEPS)
