@@ -101,7 +101,12 @@ A clean run of ``.ci/run`` in a fresh clone of commit ``6d23e89`` passed all 17 
 minutes, beside the compute tile's sign-off run, with the layout taking 29 of them, and its stage
 reports of the three routed levels equal ours but for run times.
 
-Not done in this run: the top's drop as the command reads it (the tool row), CI's time, which stays
-over the 30 minutes aimed at, and the mutant survivors, which are described in the README. The
+CI then ran the partitions' early sign-off checks beside their routing, in the layout step, since
+they had taken 8 minutes after it (compute tile 174 s, stream unit 243 s, top 65 s). A clean run of
+``.ci/run`` in a fresh clone of commit ``e5896f9`` passed all 17 steps in 24.8 minutes with nothing
+else running (35.2 minutes for commit ``aaae032`` in run record 17), with the same stage reports.
+
+Not done in this run: the top's drop as the command reads it (the tool row), and the mutant
+survivors, which are described in the README. The
 scan shift, exchange latency and four-state reset checks ran in that CI run on the same layouts,
 not again after the sign-off runs.
