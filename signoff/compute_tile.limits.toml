@@ -31,3 +31,9 @@ uncertainty_ns = [0.010, 0.022]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.022]
+
+# Outline at RTL freeze (151.20 x 168.48 um)
+[[goal]]
+figure = "die_area_um2"
+min = 25300
+max = 25500

@@ -80,3 +80,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 8.0
+
+# Outline at RTL freeze (438.05 x 365.04 um, 1.2:1)
+[[goal]]
+figure = "die_area_um2"
+min = 159000
+max = 160000

@@ -30,3 +30,9 @@ uncertainty_ns = [0.010, 0.022]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.022]
+
+# Outline at RTL freeze (79.33 x 348.96 um)
+[[goal]]
+figure = "die_area_um2"
+min = 27500
+max = 27700
