@@ -176,6 +176,19 @@ no resistance, so the top's grid stage sets the extraction rules' values before 
 grid.
 Each level's grid stage ends with a connectivity check of VDD and VSS.
 
+In the partitions' abstracts each M6 supply strap is written as pieces of 10.8 um, one pitch of
+the top's M7 straps, cut midway between those straps over every copy. A drop analysis at the top
+feeds each pin shape of a hardened partition at one point, the middle of the shape. Written whole,
+a strap drew all of its current from its middle, and the sign-off command read 2.92% at the top
+against the top's 2.0% share. With a piece for each crossing, the current enters the top's grid at
+every crossing, as it does in the metal (run record 19). The cuts are settings of each partition
+(``supply_piece_start``). The top's M7 straps of VDD and VSS lie 3.752 um and 3.080 um past a
+multiple of 10.8 um. Within the tile's own 10.8 um steps they fall at 10.328 um and 9.656 um over
+the R0 and MX copies, and at 2.896 um and 3.568 um over the MY and R180 copies, so a cut at
+6.612 um is 2.772 um clear of every strap edge. The stream unit's cut at 9.488 um is centred
+between its straps in the same way. The top's grid stage stops if a piece holds no strap of its
+net, or if a strap lies across a cut.
+
 Scan
 ----
 

@@ -272,7 +272,9 @@ The static drop limit of 3% per rail is shared: 2.0% at the top, from the bumps 
 pins, and 1.0% inside each partition. The SRAMs count 4 mW per ``fakeram_256x128`` and 3 mW per
 ``fakeram7_64x256`` at 1.35 GHz, so a tile's macros draw 25 mW and the stream unit's 32 mW. The
 top models flip-chip bumps on M9 at a 50 um pitch as its power sources, each as a pad-sized area
-of source points. Figures that rest on these SRAM numbers are estimates.
+of source points. Each partition's abstract gives its supply straps as pieces, one for each
+crossing of the top's straps, so that the top's analysis draws the partition's current where the
+metal does. Figures that rest on these SRAM numbers are estimates.
 
 Hazards
 -------

@@ -44,6 +44,11 @@ set rail_width 0.018
 set strap_pitch 5.4
 set supply_pin_layer M6
 
+# Supply pins in the abstract, cut at the top's M7 strap pitch and midway
+# between the straps over the R0 and MX copies and over the MY and R180 copies
+set supply_piece_pitch 10.8
+set supply_piece_start 6.612
+
 # Placement
 set port_register_fill 0.4
 set signal_layers M2-M6

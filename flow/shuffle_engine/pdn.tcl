@@ -36,6 +36,58 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Partition supply pieces
+# The partitions' abstracts cut their M6 supply pins midway between our M7
+# straps. Each piece, in every copy, must hold an M7 strap of its net, and no
+# strap may lie across a cut.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set origin [[$inst getBBox] xMin]
+    set mirrored [expr {[$inst getOrient] in {MY R180}}]
+    set width [$master getWidth]
+    foreach mpin [[$master findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+          continue
+        }
+        if {$mirrored} {
+          set low [expr {$origin + $width - [$box xMax]}]
+          set high [expr {$origin + $width - [$box xMin]}]
+        } else {
+          set low [expr {$origin + [$box xMin]}]
+          set high [expr {$origin + [$box xMax]}]
+        }
+        set held 0
+        foreach strap $straps {
+          lassign $strap strap_low strap_high
+          if {$strap_low >= $low && $strap_high <= $high} {
+            incr held
+          } elseif {$strap_low < $high && $strap_high > $low} {
+            error "[$inst getName] $net_name: an M7 strap at [expr {$strap_low / 1000.0}] um lies across a cut of its supply pin"
+          }
+        }
+        if {$held == 0} {
+          error "[$inst getName] $net_name: a supply pin piece from [expr {$low / 1000.0}] to [expr {$high / 1000.0}] um holds no M7 strap"
+        }
+      }
+    }
+  }
+}
+
 # The kit gives M8 and M9 no resistance, and the grid check needs one.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0

@@ -51,6 +51,11 @@ set rail_reach 2.7
 set end_pair_inset 0.3
 set supply_pin_layer M6
 
+# Supply pins in the abstract, cut at the top's M7 strap pitch and midway
+# between the top's straps
+set supply_piece_pitch 10.8
+set supply_piece_start 9.488
+
 # Placement
 set port_register_fill 0.4
 set signal_layers M2-M6
