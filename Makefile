@@ -223,36 +223,44 @@ check-four-state:
 	done; \
 	exit $$faults
 
-# Netlists of the placed levels
+# Netlists of the placed levels, for the exchange check
 .PRECIOUS: $(NETLIST_DIR)/%.v
 $(NETLIST_DIR)/%.v: build/%/3_place.odb scripts/scan_netlist.tcl
 	@mkdir -p $(@D)
 	PLACED_DB=$< NETLIST=$@ $(call run_layout,scripts/scan_netlist.tcl,$(NETLIST_DIR)/$*.log)
 
-# Scan shift through each level's chains, with the top's partitions left empty
+# Scan shift through every chain of each level's final routed netlist. At the top the partitions'
+# final netlists are in place, and each chain is held to the order that the scan stitch stage of
+# every level it passes wrote in its placement log.
 SCAN_DIR := $(OWN_DIR)/scan
 SCAN_PORTS_compute_tile := 2
 SCAN_PORTS_stream_unit := 2
 SCAN_PORTS_shuffle_engine := 12
 SCAN_CHAINS_compute_tile := 0 1
 SCAN_CHAINS_stream_unit := 0 1
-SCAN_CHAINS_shuffle_engine := 10 11
-SCAN_STUBS_shuffle_engine := $(foreach part,$(PARTITIONS),$(NETLIST_DIR)/$(part).v)
+SCAN_CHAINS_shuffle_engine := 0 1 2 3 4 5 6 7 8 9 10 11
+SCAN_PARTITIONS_shuffle_engine := $(foreach part,$(PARTITIONS),build/$(part)/final.v)
+SCAN_STITCH_LOGS := $(foreach level,$(LEVELS),$(level)=build/$(level)/3_place.log)
 
-# $(call scan_shift,NETLIST,TOP,CHAINS,STUBS,OUT)
+# The bench's clock gate model comes after the kit's models and replaces the kit's.
+SCAN_MODELS := $(CELL_MODELS) tb/macros/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS)
+
+# $(call scan_shift,NETLIST,TOP,CHAINS,PARTITION_NETLISTS,OUT)
 scan_shift = { mkdir -p $(dir $(5)) \
-	&& cycles=$$(python3 scripts/scan_chains.py prepare $(1) --out $(5).sim.v $(if $(4),--stubs $(4))) \
+	&& cycles=$$(python3 scripts/scan_chains.py prepare $(1) --top $(2) --chains $(3) $(if $(4),--partitions $(4)) \
+		--stitch-logs $(SCAN_STITCH_LOGS) --lef $(NETLIST_LEFS) --out $(5).sim.v --trace $(5).chains.json) \
 	&& status=0 \
-	&& { timeout $(OWN_TIMEOUT) $(call simulate_netlist,scan_shift_tb,1,$(CELL_MODELS) $(MACRO_MODELS) \
-		$(5).sim.v tb/scan_shift_tb.sv,-D SCAN_TOP=$(2) -D SCAN_CHAINS=$(SCAN_PORTS_$(2)) +cycles=$$cycles) \
-		> $(5).sim.log 2>&1 || status=$$?; } \
-	&& python3 scripts/scan_chains.py judge $(1) $(5).sim.log --status $$status --top $(2) --chains $(3) \
-		--lef $(NETLIST_LEFS); }
+	&& { timeout $(OWN_TIMEOUT) $(call simulate_netlist,scan_shift_tb,1,$(SCAN_MODELS) $(5).sim.v tb/scan_shift_tb.sv, \
+		-D SCAN_TOP=$(2) -D SCAN_CHAINS=$(SCAN_PORTS_$(2)) +cycles=$$cycles) > $(5).sim.log 2>&1 || status=$$?; } \
+	&& python3 scripts/scan_chains.py judge $(5).chains.json $(5).sim.log --status $$status; }
 
 check-scan: $(addprefix scan-,$(LEVELS))
 
-scan-%: $(NETLIST_DIR)/%.v $$(SCAN_STUBS_$$*) $(PARTITION_LEFS) FORCE
-	@$(call scan_shift,$<,$*,$(SCAN_CHAINS_$*),$(SCAN_STUBS_$*),$(SCAN_DIR)/$*)
+scan-%: build/%/final.v $$(SCAN_PARTITIONS_$$*) $(PARTITION_LEFS) FORCE
+	@$(call scan_shift,$<,$*,$(SCAN_CHAINS_$*),$(SCAN_PARTITIONS_$*),$(SCAN_DIR)/$*)
+
+# The scan bad inputs in test-checks start from the routed netlists.
+test-checks: $(foreach level,$(LEVELS),build/$(level)/final.v)
 
 # Exchange latency of the 16 tile pairs
 check-exchange: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PARTITION_LEFS)
@@ -287,16 +295,37 @@ test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PAR
 	patch -s -d $(OWN_DIR)/tests -p1 < tests/cases/check_four_state/reset_from_time_zero.patch
 	! $(call run_four_state,$(addprefix $(OWN_DIR)/tests/,$(BENCH_FILES)),+test=registers,$(OWN_DIR)/tests/four_state.log)
 	grep -q "BENCH FAIL port rule: s_axis_tready is not low in core reset" $(OWN_DIR)/tests/four_state.log
-	python3 tests/cases/check_scan/cut_connection.py $(NETLIST_DIR)/compute_tile.v $(OWN_DIR)/tests/cut_connection.v
+	python3 tests/cases/check_scan/cut_connection.py build/compute_tile/final.v $(OWN_DIR)/tests/cut_connection.v
 	! $(call scan_shift,$(OWN_DIR)/tests/cut_connection.v,compute_tile,0 1,,$(OWN_DIR)/tests/cut_connection) \
 		2> $(OWN_DIR)/tests/scan.err
 	grep -q "chain [01]: breaks after" $(OWN_DIR)/tests/scan.err
 	grep -q "does not repeat scan_in" $(OWN_DIR)/tests/scan.err
-	python3 tests/cases/check_scan/swapped_inputs.py $(NETLIST_DIR)/compute_tile.v $(OWN_DIR)/tests/swapped_inputs.v \
+	python3 tests/cases/check_scan/swapped_inputs.py build/compute_tile/final.v $(OWN_DIR)/tests/swapped_inputs.v \
 		compute_tile $(NETLIST_LEFS)
 	! $(call scan_shift,$(OWN_DIR)/tests/swapped_inputs.v,compute_tile,0 1,,$(OWN_DIR)/tests/swapped_inputs) \
 		2> $(OWN_DIR)/tests/scan.err
 	grep -q "100 scan flops are on no chain" $(OWN_DIR)/tests/scan.err
+	grep -q "chain 0: [0-9]* flops of compute_tile in its netlist, where the stitch stage wrote" $(OWN_DIR)/tests/scan.err
+	! python3 scripts/scan_chains.py prepare build/compute_tile/final.v --top compute_tile --chains 0 1 \
+		--stitch-logs compute_tile=tests/cases/check_scan/unread_stitch.txt --lef $(NETLIST_LEFS) \
+		--out $(OWN_DIR)/tests/unread_stitch.sim.v --trace $(OWN_DIR)/tests/unread_stitch.chains.json 2> $(OWN_DIR)/tests/scan.err
+	grep -q "unread_stitch.txt:1: cannot read 'Scan chain" $(OWN_DIR)/tests/scan.err
+	python3 scripts/scan_chains.py prepare build/shuffle_engine/final.v --top shuffle_engine \
+		--chains $(SCAN_CHAINS_shuffle_engine) --partitions $(SCAN_PARTITIONS_shuffle_engine) \
+		--stitch-logs $(SCAN_STITCH_LOGS) stream_unit=tests/cases/check_scan/short_stitch.txt --lef $(NETLIST_LEFS) \
+		--out $(OWN_DIR)/tests/short_stitch.sim.v --trace $(OWN_DIR)/tests/short_stitch.chains.json > /dev/null
+	! python3 scripts/scan_chains.py judge $(OWN_DIR)/tests/short_stitch.chains.json /dev/null 2> $(OWN_DIR)/tests/scan.err
+	grep -q "chain 9: u_stream (stream_unit chain 1) has [0-9]* flops and 0 lockup latches in its netlist, where the stitch stage wrote 1 and 0" \
+		$(OWN_DIR)/tests/scan.err
+	python3 tests/cases/check_scan/cut_partition_chain.py build/stream_unit/final.v $(OWN_DIR)/tests/cut_stream_unit.v \
+		stream_unit 1 2000 $(NETLIST_LEFS) > $(OWN_DIR)/tests/cut_stream_unit.flop
+	! $(call scan_shift,build/shuffle_engine/final.v,shuffle_engine,$(SCAN_CHAINS_shuffle_engine), \
+		build/compute_tile/final.v $(OWN_DIR)/tests/cut_stream_unit.v,$(OWN_DIR)/tests/cut_stream_unit) \
+		2> $(OWN_DIR)/tests/scan.err
+	grep -qF "chain 9: u_stream (stream_unit chain 1) breaks after $$(cat $(OWN_DIR)/tests/cut_stream_unit.flop)," \
+		$(OWN_DIR)/tests/scan.err
+	grep -qF "chain 9: scan_out[9] does not repeat scan_in[9]" $(OWN_DIR)/tests/scan.err
+	! grep -v "^shuffle_engine: chain 9: " $(OWN_DIR)/tests/scan.err
 	python3 tests/cases/check_exchange/extra_station.py $(NETLIST_DIR)/shuffle_engine.v $(OWN_DIR)/tests/extra_station.v
 	! python3 scripts/exchange_latency.py $(NETLIST_DIR)/compute_tile.v $(OWN_DIR)/tests/extra_station.v \
 		--lef $(NETLIST_LEFS) > $(OWN_DIR)/tests/extra_station.out 2> $(OWN_DIR)/tests/exchange.err

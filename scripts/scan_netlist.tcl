@@ -1,3 +1,3 @@
-# Netlist of a placed level, for our scan and exchange checks
+# Netlist of a placed level, for our exchange check
 read_db $::env(PLACED_DB)
 write_verilog $::env(NETLIST)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed netlist with the scan input of its first scan flop cut off the chain."""
+"""Routed netlist with the scan input of its first scan flop cut off the chain."""
 
 import re
 import sys

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed netlist with the scan inputs of the 100th and 200th flops of chain 0 swapped."""
+"""Routed netlist with the scan inputs of the 100th and 200th flops of chain 0 swapped."""
 
 import os
 import re
@@ -12,7 +12,7 @@ import scan_chains  # noqa: E402
 source, target, top = sys.argv[1:4]
 lefs = sys.argv[4:]
 module = netlist.read_netlist(source, netlist.read_lef_directions(lefs))[top]
-flops, _, _, faults = scan_chains.trace_chain(module, 0)
+flops, _, _, faults, _ = scan_chains.trace_chain(module, 0)
 if faults:
     sys.exit(f"{source}: chain 0 cannot be traced")
 first, second = flops[99], flops[199]
