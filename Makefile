@@ -135,25 +135,7 @@ signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS)) views
 signoff-%: build/%/final.odb
 	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --out build/signoff-$* $(if $(RECORD),--record)
 
-# Hand-off views of every level, with the pin orders and the flat clock report
-HANDOFF_DIR := build/handoff
-FLAT_CLOCK_REPORTS = $(foreach corner,slow fast,build/own_checks/hierarchy/flat/shuffle_engine/func_$(corner)/clocks.txt)
-
-handoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/$(level).lef \
-		$(foreach corner,slow typical fast,build/$(level)/$(level)_$(corner).lib)) $(FLAT_CLOCK_REPORTS)
-	rm -rf $(HANDOFF_DIR)
-	for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF_DIR)/$$level; \
-		cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-		cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-		cp build/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-		cp build/$$level/$$level.lef build/$$level/$${level}_*.lib constraints/$${level}_*.sdc $(HANDOFF_DIR)/$$level/; \
-		python3 scripts/pin_order.py build/$$level/$$level.lef > $(HANDOFF_DIR)/$$level/$$level.pins; \
-	done
-	for corner in slow fast; do \
-		cp build/own_checks/hierarchy/flat/shuffle_engine/func_$$corner/clocks.txt $(HANDOFF_DIR)/clock_insertion_$$corner.txt; \
-	done
-	cp doc/budgets.rst $(HANDOFF_DIR)/
+include scripts/handoff.mk
 
 # Placed slack and electrical limits, against the pending list
 check-placed: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)

@@ -253,3 +253,65 @@ top's route stage now gives each pin that its settings list (``pin_hold_margins`
 chain that brings the view's check to the listed margin, 35 ps for ``rst_n``. One HB2xp67 cell
 brings ``rst_n`` to 52.6 ps after the mean in flat timing (run record 18), and every other group
 of the table above is unchanged.
+
+Rebudget from flat timing
+-------------------------
+
+``make handoff`` writes the budget and clock-latency tables of the build it hands off, from the
+functional flat runs of ``make check-hierarchy`` at SS and FF (``scripts/budget_tables.py``). Each
+table puts the budget of this document beside the flat figures and a rebudgeted value, and the
+tables of the release build take the place of the measured tables above.
+
+One rule gives every rebudgeted value, and the margin goes to the side that drives the hop.
+
+* A setup budget is the latest arrival after the mean, at either corner, plus 20 ps, rounded up
+  to 5 ps.
+* A hold budget is the earliest arrival after the mean, at either corner, minus 10 ps, rounded
+  down to 5 ps.
+* No port budget passes the hop limits that the 741 ps period leaves, as this document gives
+  them: an input at most 500 ps and an output at most 180 ps after the mean, an input hold budget
+  no lower than -30 ps and an output hold budget no lower than 25 ps. A margin that would pass a
+  limit is cut to it ("margin cut"). A flat figure already past a limit keeps the limit, is
+  marked "at limit" and stays an open item.
+* A clock sink group is centred on its mean arrival at each corner, rounded to 5 ps, and its
+  window is the largest distance of its sinks from that centre plus 5 ps, rounded up to 5 ps. No
+  window reaches past the insertion limit of its clock (650 ps for ``core_clk``, 765 ps for
+  ``cfg_clk``), and the table states whether the ``core_clk`` windows together span at most the
+  120 ps skew limit at each corner.
+
+A port group's figures are the worst over its pins and, for the tile, over the four placements.
+They count from the mean register arrival of the instance, early and late apart, as the budget
+check does.
+
+=============== ==============================================================================
+Port column     Holds
+=============== ==============================================================================
+Partition       ``compute_tile`` or ``stream_unit``
+Ports           the port group (``feed``, ``exchange_in``, ``s_axis`` and so on)
+Dir, Check      direction, and setup (latest arrival) or hold (earliest arrival)
+Budget          the budget of this document, as the partition's sign-off configuration states it
+Flat SS, FF     the flat figure at each corner, in ps after the mean
+Rebudget        the value that the rule gives
+Note            "budget missed", "margin cut" or "at limit"
+=============== ==============================================================================
+
+The clock-latency table counts from the top's ``core_clk`` port, midway between early and late
+arrival, and gives the least and most arrival of each group at each corner.
+
+================================== =================================================================
+Sink group                         Sinks
+================================== =================================================================
+``compute_tile`` clock pin (early) the first cells inside each tile's clock pin, early arrival only,
+                                   since the flat run's late figure of a pin also counts the falling
+                                   edge, so the pins are not rebudgeted
+``stream_unit`` clock pin (early)  the same for the stream unit
+``compute_tile`` registers         ``core_clk`` flops of the four tiles
+``stream_unit`` registers          ``core_clk`` flops of the stream unit
+top registers                      the top's other ``core_clk`` flops
+output stream station              flops of ``u_output_station``
+input stream station               flops of ``u_input_station``
+top port registers                 the top's ``core_clk`` flops on a combinational path from an input
+                                   port or to an output port, the stations aside
+SRAM clock pins                    the clock pins of all 36 SRAMs
+``cfg_clk`` registers              every ``cfg_clk`` flop
+================================== =================================================================

@@ -16,25 +16,72 @@ specification; this document covers how the block is built and why.
 Levels
 ------
 
-=================== ============================ ================= =============================================
-Level               Instances                    Planned size      Holds
-=================== ============================ ================= =============================================
-``compute_tile``    ``u_tile0`` to ``u_tile3``   65,000 cells each both pointwise arrays, the depthwise unit,
-                                                                   3 weight and 4 line-buffer SRAMs
-``stream_unit``     ``u_stream``                 25,000 cells      AXI4-Stream input and output, channel split,
-                                                                   bypass delay (8 SRAMs), concatenation,
-                                                                   output shuffle
-``shuffle_engine``  top                          20,000 cells      exchange hub, stations on all tile links
-                                                                   and both streams, clock divider, register
-                                                                   file, reset synchronizers and port gates
-=================== ============================ ================= =============================================
+=================== ============================ ============ ============ ==========================================
+Level               Instances                    Estimate     Routed       Holds
+=================== ============================ ============ ============ ==========================================
+``compute_tile``    ``u_tile0`` to ``u_tile3``   65,000 each  37,907 each  both pointwise arrays, the depthwise unit,
+                                                                           3 weight and 4 line-buffer SRAMs
+``stream_unit``     ``u_stream``                 25,000       42,763       AXI4-Stream input and output, channel
+                                                                           split, bypass delay (8 SRAMs),
+                                                                           concatenation, output shuffle
+``shuffle_engine``  top                          20,000       6,406        exchange hub, stations on all tile links
+                                                                           and both streams, clock divider, register
+                                                                           file, reset synchronizers and port gates
+total                                            305,000      200,797
+=================== ============================ ============ ============ ==========================================
+
+The estimate came before the first synthesis. The routed counts are those of run record 18 at
+``LANES = 32``, standard cells with fill and tap cells left out, and they replace the estimate as
+the size of each level (see Size below).
 
 The tile and the stream unit are hardened once and placed as blocks. The four tiles are one
 layout in four orientations.
 
 The sizing parameter is ``LANES``, the pointwise MAC lanes per tile, 16 or 32 (``engine_pkg``). It
-is set once, after the first synthesis, to the value whose placed count comes nearest 305,000
-cells in all. The first synthesis and the choice are recorded in ``runs/``.
+was set once, after the first synthesis, to the value whose placed count came nearest the
+estimate of 305,000 cells in all. That is 32, the larger value, and the first synthesis and the
+choice are recorded in ``runs/``.
+
+Size
+~~~~
+
+The engine came out at 200,797 routed cells, 66% of the estimate. No logic is added to reach a
+size and no function is cut. The synthesized netlists show where the estimate and the result
+part. We counted each combinational
+cell with the register whose input it feeds, on the netlists of ``make synth`` behind run record 18,
+and the routed counts add what layout inserts: hold cells, clock buffers and repair buffers.
+
+======================================== ========== ====================================================
+Tile part                                Cells      Of which
+======================================== ========== ====================================================
+first pointwise array                    10,230     1,325 registers, 1,878 full adder, majority and XOR
+                                                    cells
+second pointwise array                   10,278     1,325 registers, 1,899 full adder, majority and XOR
+                                                    cells
+depthwise unit                           7,578      1,265 registers, 1,176 full adder, majority and XOR
+                                                    cells
+window registers                         3,115      1,152 registers
+line buffers and weight memories         2,442      1,481 registers (read, write and address), 7 SRAMs
+                                                    aside
+links and slot control                   1,696      671 registers
+total after synthesis                    35,339     7,219 registers, 7,318 inverters
+routed                                   37,907     2,568 cells more, 884 of them from the hold repair
+======================================== ========== ====================================================
+
+The tile is where the estimate and the result part most. Its arithmetic is 82 multipliers
+(32 products a cycle in each pointwise array and 18 in the depthwise unit) with their adder trees
+and requantizers, and synthesis builds it from the kit's full adder, majority and compound
+AND-OR cells, about 3,000 full adders a tile. A pointwise product lane with its share of the tree
+and of the requantizer takes about 320 cells and a depthwise one about 420, so the three stages
+come to about 28,000 cells, and the tile to 35,339 with its registers and links. About a fifth
+of the tile's cells are inverters, since each DFFHQN flop has only an inverted output.
+
+The stream unit is larger than estimated, since its output buffer is made of registers: 12
+entries of four tiles' 128 result bits, and a three-beat output queue, put 7,249 registers and
+25,194 cells in ``stream_output``. Its input side (``stream_input``) adds 3,121 registers. The top
+is smaller than estimated, since its stations are register slices with little logic around
+them. It has 4,337 cells after synthesis and 6,406 routed, with hold cells taking 5.40% of its
+cell area.
 
 Data path and rate
 ------------------
