@@ -255,6 +255,40 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 close $arrivals
 
+# SRAM paths
+# Worst slack into the SRAMs' inputs and out of their clock pins, by
+# location. The budgets derive the SRAM clock window from these figures.
+set sram_slack [open $out_dir/sram.txt w]
+puts $sram_slack "# location direction check wns_ps"
+set sram_cells [get_cells -quiet -hierarchical * -filter "ref_name =~ fakeram*"]
+foreach location [concat $partitions [list $top]] {
+  set cells {}
+  foreach cell $sram_cells {
+    if {[location_of [get_full_name $cell]] eq $location} {
+      lappend cells $cell
+    }
+  }
+  if {![llength $cells]} {
+    continue
+  }
+  set inputs {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  foreach {check side} {setup max hold min} {
+    foreach {direction ends} [list into [list -to $inputs] out_of [list -from $cells]] {
+      set worst [find_timing_paths {*}$ends -path_delay $side -group_path_count 1 -sort_by_slack]
+      if {![llength $worst]} {
+        error "flat timing: no $check path $direction the SRAMs of $location"
+      }
+      puts $sram_slack [format "%s %s %s %.2f" $location $direction $check [get_property [lindex $worst 0] slack]]
+    }
+  }
+}
+close $sram_slack
+
 # Partition pins
 # At a partition pin the timer gives the arrival at the net's driver, which
 # leaves out the wire up to the pin. An input is therefore measured at the
