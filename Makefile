@@ -125,7 +125,8 @@ prove-%: $$(NETLIST_$$*) $$(call last_netlist,$$*)
 # on the sign-off command's netlists and parasitics. RECORD=1 renews runs/signoff.csv.
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory check-hierarchy FINAL_FROM=signoff
-	$(MAKE) --no-print-directory check-scan check-exchange check-xprop check-four-state
+	$(MAKE) --no-print-directory check-scan check-exchange check-xprop check-four-state \
+		check-floorplan check-placed check-routed
 
 # The top's sign-off reads the partitions' views of every corner, the typical one too, which the
 # top's layout does not need.
