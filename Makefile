@@ -122,7 +122,8 @@ prove-%: $$(NETLIST_$$*) $$(call last_netlist,$$*)
 	$(call prove_netlist,$*,$(SYNTH_DIR)/$*,$(RTL_$*),$(BLACKBOXES_$*),$(PROOF_LIBERTY),$(RESETS_$*),$(call last_netlist,$*))
 
 # Whole sign-off, partitions before the top, then the project's own checks across the hierarchy
-# on the sign-off command's netlists and parasitics. RECORD=1 renews runs/signoff.csv.
+# on the sign-off command's netlists and parasitics. RECORD=1 renews runs/signoff.csv, and
+# RELEASE=1 judges every level at the release bars, where no item may stand open.
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory check-hierarchy FINAL_FROM=signoff
 	$(MAKE) --no-print-directory check-scan check-exchange check-xprop check-four-state \
@@ -134,7 +135,8 @@ signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS)) views
 
 # Each level is judged on its routed layout. The top's levels check reads the partitions' reports.
 signoff-%: build/%/final.odb
-	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --out build/signoff-$* $(if $(RECORD),--record)
+	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --out build/signoff-$* $(if $(RECORD),--record) \
+		$(if $(RELEASE),--release)
 
 include scripts/handoff.mk
 
