@@ -13,7 +13,7 @@ SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>&1)
 TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 
 check-tools:
-	@for command in $(TOOL_COMMANDS) openroad verilator signoff; do \
+	@for command in $(TOOL_COMMANDS) openroad verilator sby signoff; do \
 		command -v $$command > /dev/null || { echo "no $$command on PATH" >&2; exit 1; }; \
 	done
 
