@@ -127,7 +127,7 @@ prove-%: $$(NETLIST_$$*) $$(call last_netlist,$$*)
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory check-hierarchy FINAL_FROM=signoff
 	$(MAKE) --no-print-directory check-scan check-exchange check-xprop check-four-state \
-		check-floorplan check-placed check-routed
+		check-floorplan check-placed check-routed check-mutant-proofs
 
 # The top's sign-off reads the partitions' views of every corner, the typical one too, which the
 # top's layout does not need.
@@ -328,7 +328,8 @@ test-checks: $(NETLIST_DIR)/compute_tile.v $(NETLIST_DIR)/shuffle_engine.v $(PAR
 CI_STEPS ?= designs=check-designs +function=mutants synthesis=synth layout=ci-layout \
 	placed=check-placed routed=check-routed +early=early-shuffle_engine +equivalence=prove own-checks=test-checks \
 	xprop=check-xprop four-state=check-four-state scan=check-scan exchange=check-exchange hierarchy=check-hierarchy \
-	hierarchy-tests=test-hierarchy-checks floorplan=check-floorplan floorplan-test=test-check-floorplan
+	hierarchy-tests=test-hierarchy-checks floorplan=check-floorplan floorplan-test=test-check-floorplan \
+	mutant-proofs=check-mutant-proofs
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 3 layout $(addprefix early-,$(PARTITIONS))
@@ -338,3 +339,4 @@ ci:
 
 -include flow/flow.mk
 include scripts/checks.mk
+include formal/formal.mk

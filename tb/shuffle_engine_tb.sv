@@ -263,12 +263,14 @@ module shuffle_engine_tb;
     int           strip;
     int           load;
     bit           first;
+    int           hold;
   } input_beat_t;
 
   input_beat_t input_queue [$];
   bit stream_pause = 0;
   bit sideband_noise = 0;
   int input_gap_percent = 0;
+  int row_gap_cycles = 0;
   longint unsigned input_beats_taken = 0;
   longint unsigned strip_first_beat_cycle [int];
   longint unsigned load_first_beat_cycle [int];
@@ -301,6 +303,8 @@ module shuffle_engine_tb;
       end
       if (s_axis_tvalid && !taken) begin
         offer = 1;
+      end else if (input_queue.size() > 0 && input_queue[0].hold > 0) begin
+        input_queue[0].hold = input_queue[0].hold - 1;
       end else if (input_queue.size() > 0 && !stream_pause) begin
         offer = !gap_random.chance(input_gap_percent);
       end
@@ -331,6 +335,7 @@ module shuffle_engine_tb;
     int           column;
     int           beat;
     bit           row_start;
+    bit           row_end;
   } output_beat_t;
 
   output_beat_t expected_queue [$];
@@ -350,6 +355,8 @@ module shuffle_engine_tb;
   int stall_longest = 0;
   int stall_left = 0;
   int ready_budget = 0;
+  int row_end_stall = 0;
+  int row_end_hold = 0;
 
   function automatic string beat_text(logic [256:0] value);
     return $sformatf("tlast %b tdata %h", value[256], value[255:0]);
@@ -397,6 +404,9 @@ module shuffle_engine_tb;
     if (entry.row_start) begin
       row_start_cycles.push_back(cycle);
     end
+    if (entry.row_end) begin
+      row_end_hold = row_end_stall;
+    end
     outputs_taken++;
   endtask
 
@@ -429,6 +439,11 @@ module shuffle_engine_tb;
       end
       default: next_ready = 1;
     endcase
+    // A row-end stall holds m_axis_tready low after the last beat of each output row, in any mode.
+    if (row_end_hold > 0) begin
+      row_end_hold--;
+      next_ready = 0;
+    end
     #(drive_delay);
     m_axis_tready = next_ready;
   end
@@ -668,6 +683,7 @@ module shuffle_engine_tb;
         beat.strip = -1;
         beat.load = load;
         beat.first = i == 0;
+        beat.hold = 0;
         if (sideband_noise && i > 0) begin
           beat.user = 2'(stimulus.below(4));
           beat.last = 1'(stimulus.below(2));
@@ -715,6 +731,7 @@ module shuffle_engine_tb;
             beat.strip = strip;
             beat.load = -1;
             beat.first = index == 0 && k == 0;
+            beat.hold = (c == 0 && k == 0) ? row_gap_cycles : 0;
             if (sideband_noise) begin
               beat.user = beat.first ? {1'(stimulus.below(2)), 1'b0} : 2'(stimulus.below(4));
               if (!(c == width + 1 && k == 3)) begin
@@ -743,6 +760,7 @@ module shuffle_engine_tb;
             entry.column = c + 1;
             entry.beat = k;
             entry.row_start = c == 0 && k == 0;
+            entry.row_end = c == width - 1 && k == 3;
             expected_queue.push_back(entry);
           end
         end

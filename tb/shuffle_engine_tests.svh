@@ -155,7 +155,7 @@
 
     // Changing widths and units
     task automatic test_widths();
-      cycle_limit = 40000;
+      cycle_limit = 60000;
       send_random_load(1);
       send_random_load(6);
       send_strip(254, 2, 1, 0, 1);
@@ -164,6 +164,22 @@
       send_strip(200, 2, 1, 1, 6);
       send_strip(1, 3, 0, 0, 1);
       send_strip(254, 1, 0, 0, 6);
+      wait_outputs();
+
+      // Gaps and stalls at row ends
+      // A gap before each row's first pixel moves it past the slot where the row would start, so a
+      // padding row may run before the next strip. The output then stalls after each row's last beat.
+      for (int gap = 0; gap < 4; gap++) begin
+        row_gap_cycles = 5 + 11 * gap;
+        row_end_stall = 3 + 17 * gap;
+        send_strip(1, 3, gap[0], gap[1], gap < 2 ? 1 : 6);
+        send_strip(1, 2, gap[0], gap[1], gap < 2 ? 1 : 6);
+        send_strip(4, 2, gap[1], gap[0], 6);
+      end
+      send_strip(254, 1, 1, 1, 1);
+      wait_outputs();
+      row_gap_cycles = 0;
+      row_end_stall = 0;
     endtask
 
     // Gaps, stalls and sideband noise
@@ -435,7 +451,10 @@
       realtime raise_time;
       realtime assert_time;
       realtime edge_time;
-      cycle_limit = 40000;
+      int load;
+      int load_reset_beats [5];
+      cycle_limit = 60000;
+      load_reset_beats = '{1, 2, 11, 74, 95};
       send_random_load(0);
       send_random_load(1);
       write_register(IRQ_ENABLE, 2);
@@ -585,6 +604,41 @@
       waiting_for = $sformatf("the outputs of strip %0d after the reset", last_strip);
       wait_outputs(10000);
       $display("core_reset: strip %0d after the reset matches the model", last_strip);
+
+      // Resets across the phases of a slot
+      // Steps of three cycles from the strip's first beat put the reset at every cycle of a slot over
+      // its first rows, and the strip after it has another width and unit.
+      for (int offset = 0; offset < 16; offset++) begin
+        send_strip(offset % 2 == 0 ? 3 : 8, 2, 1'(offset % 3 == 0), 1'(offset % 2), offset % 2);
+        strip = last_strip;
+        waiting_for = $sformatf("the first beat of strip %0d", strip);
+        while (!strip_first_beat_cycle.exists(strip)) begin
+          tick();
+        end
+        wait_cycles(20 + 3 * offset);
+        core_reset();
+      end
+      send_strip(5, 2, 1, 1, 0);
+      wait_outputs();
+
+      // Resets inside a weight load
+      // The load after each reset comes from a slow source, so that its beats trickle in.
+      foreach (load_reset_beats[i]) begin
+        load = loads_queued;
+        send_random_load(1);
+        waiting_for = $sformatf("%0d beats of weight load %0d", load_reset_beats[i], load);
+        while (!load_beats_taken.exists(load) || load_beats_taken[load] < load_reset_beats[i]) begin
+          tick();
+        end
+        wait_cycles(i);
+        core_reset();
+        unit_loaded[1] = 0;
+        input_gap_percent = 90;
+        send_random_load(1);
+        send_strip(4, 2, 0, 1, 1);
+        wait_outputs();
+        input_gap_percent = 0;
+      end
     endtask
 
     // Configuration reset, then access
