@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 import netlist
-from check_budgets import port_budget, port_group, read_config, read_pins
+from check_budgets import port_budget, port_group, read_config, read_pins, register_means
 from check_clocks import read_sinks
 
 # Rebudget rule, as the partition budgets document states it
@@ -194,15 +194,7 @@ def main():
         corners.append(corner)
 
         # Port groups, counted from each instance's mean register arrival as the budget check does
-        means = {}
-        for instance in partition_of:
-            registers = [sink for sink in sinks
-                         if sink.location == instance and sink.kind == "flop" and sink.clock == "core_clk"]
-            if not registers:
-                faults.append(f"{corner}: no core_clk register of {instance}")
-                continue
-            means[instance] = (sum(sink.early for sink in registers) / len(registers),
-                               sum(sink.late for sink in registers) / len(registers))
+        means = register_means(sinks, partition_of, corner, faults)
         for instance, port, direction, times in pins:
             if instance not in means:
                 continue

@@ -86,6 +86,20 @@ def read_pins(path):
     return pins
 
 
+def register_means(sinks, instances, corner, faults):
+    """Mean early and late core_clk arrival at each instance's registers."""
+    means = {}
+    for instance in instances:
+        registers = [sink for sink in sinks
+                     if sink.location == instance and sink.kind == "flop" and sink.clock == "core_clk"]
+        if not registers:
+            faults.append(f"{corner}: no core_clk register of {instance}")
+            continue
+        means[instance] = (sum(sink.early for sink in registers) / len(registers),
+                           sum(sink.late for sink in registers) / len(registers))
+    return means
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
@@ -123,15 +137,7 @@ def main():
         # Each side counts from the mean register arrival on the same side, early or late, as the
         # partition's own constraints do through their reference register. The tree's derate then
         # falls out, and the data path's stays in.
-        means = {}
-        for instance in partition_of:
-            registers = [sink for sink in sinks
-                         if sink.location == instance and sink.kind == "flop" and sink.clock == "core_clk"]
-            if not registers:
-                faults.append(f"{corner}: no core_clk register of {instance}")
-                continue
-            means[instance] = (sum(sink.early for sink in registers) / len(registers),
-                               sum(sink.late for sink in registers) / len(registers))
+        means = register_means(sinks, partition_of, corner, faults)
         seen = {instance for instance, *_ in pins}
         for instance in partition_of:
             if instance not in seen:
