@@ -122,8 +122,9 @@ prove-%: $$(NETLIST_$$*) $$(call last_netlist,$$*)
 	$(call prove_netlist,$*,$(SYNTH_DIR)/$*,$(RTL_$*),$(BLACKBOXES_$*),$(PROOF_LIBERTY),$(RESETS_$*),$(call last_netlist,$*))
 
 # Whole sign-off, partitions before the top, then the project's own checks across the hierarchy
-# on the sign-off command's netlists and parasitics. RECORD=1 renews runs/signoff.csv, and
-# RELEASE=1 judges every level at the release bars, where no item may stand open.
+# on the sign-off command's netlists and parasitics. RECORD=1 renews runs/signoff.csv.
+# RELEASE=1 judges every level at the release bars, where no item may stand open, against the
+# figures recorded there, so the two are not given together.
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory check-hierarchy FINAL_FROM=signoff
 	$(MAKE) --no-print-directory check-scan check-exchange check-xprop check-four-state \
