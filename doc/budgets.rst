@@ -315,3 +315,38 @@ top port registers                 the top's ``core_clk`` flops on a combination
 SRAM clock pins                    the clock pins of all 36 SRAMs
 ``cfg_clk`` registers              every ``cfg_clk`` flop
 ================================== =================================================================
+
+The tables of run record 20, the clean sign-off build, follow. ``scripts/budget_tables.py``
+wrote them, and they are not edited by hand.
+
+.. include:: budget_tables.rst
+
+SRAM clock window
+-----------------
+
+On the layout of run record 17 the stream unit's SRAM clock pins stood up to 2.3 ps before their
+window of 425 +/- 15 ps at SS. That window was set in the plan as a 45 ps lead on the registers,
+before any SRAM path was timed. We now derive each level's window from the SRAM paths of the flat
+timing of run record 20 (``sram.txt`` of each flat run), so that it states how far the SRAM
+clocks may move before an SRAM path fails.
+
+Moving a group's SRAM clocks earlier takes slack from the setup of the paths into the SRAMs and
+from the hold of the paths out of them. Moving them later takes slack from the setup of the
+paths out of the SRAMs and from the hold of the paths into them. The window at SS therefore runs
+from the earliest arrival less the smaller of the first two slacks to the latest arrival plus
+the smaller of the other two, each slack the worst of the group at SS or FF. A shift at SS moves
+the FF arrival by about 0.6 of it, so taking the FF hold slack whole is on the safe side. The
+window is rounded inwards to 5 ps.
+
+=================== =============== ============== ============== ============== ============== ==============
+SRAM clock pins     Arrival at SS   Setup into,    Hold out of,   Setup out of,  Hold into,     Window at SS
+                                    SS             SS and FF      SS             SS and FF
+=================== =============== ============== ============== ============== ============== ==============
+``compute_tile``    422.2 to 431.9  102.7          99.0           365.8          22.5           325 to 450
+``stream_unit``     407.7 to 417.0  85.4           188.2          15.2           37.5           325 to 430
+=================== =============== ============== ============== ============== ============== ==============
+
+Both groups lie inside their new windows. The stream unit's window is narrow on the late side,
+since its SRAM read data reach the output buffer's registers with 15.2 ps of setup to spare
+at SS, and the tile's since its SRAM inputs have 22.5 ps of hold at FF. The 425 +/- 15 ps of the
+plan stays as the tree target of the flow.
