@@ -91,3 +91,10 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 17_extraction_and_port_clocks,eco,shuffle_engine,6405,,,15.5,0.0,3.3,,0,975.0
 18_stream_reset_budget_and_four_state_bench,route,shuffle_engine,6404,,,15.5,0.0,3.2,,0,974.6
 18_stream_reset_budget_and_four_state_bench,eco,shuffle_engine,6406,,,15.5,0.0,3.3,,0,975.1
+19_supply_pin_pieces_and_top_drop,route,shuffle_engine,6404,,,15.5,0.0,3.2,,0,974.6
+19_supply_pin_pieces_and_top_drop,eco,shuffle_engine,6406,,,15.5,0.0,3.3,,0,975.1
+20_clean_signoff_release,route,compute_tile,37907,,,7.0,0.0,4.0,,0,5797.1
+20_clean_signoff_release,route,stream_unit,42760,,,-5.9,-10.8,0.7,,0,6892.7
+20_clean_signoff_release,eco,stream_unit,42763,,,0.9,0.0,2.6,,0,6893.0
+20_clean_signoff_release,route,shuffle_engine,6404,,,15.5,0.0,3.2,,0,974.6
+20_clean_signoff_release,eco,shuffle_engine,6406,,,15.5,0.0,3.3,,0,975.1
