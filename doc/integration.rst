@@ -4,8 +4,8 @@ Integration notes
 The shuffle engine is one hard macro for the SoC, with a single clock input, two asynchronous
 resets, an AXI4-Stream input and output from and to the NoC, a 32-bit AXI4-Lite control port, an
 interrupt and twelve scan chains. This note is for the engineers who place it in the SoC, time it
-and write its driver. Every figure names the run that it comes from. The figures of run record 18
-will be renewed from the release build.
+and write its driver. Every figure names the run that it comes from. The figures come from the
+release build of run record 20.
 
 Outline and pins
 ----------------
@@ -34,7 +34,7 @@ Power
 
 The engine draws its supplies from flip-chip bumps on M9, which the SoC places at the engine's
 bump plan. The currents come from the sign-off power figure of 439.5 mW at TT (0.7 V) on the
-bench's ``workload`` run (run record 18).
+bench's ``workload`` run (run record 20).
 
 ====== ======= ========== ========== ============================== ============ ==============
 Rail   Bumps   Pitch      Pad        First bump, from the southwest Current      Current a bump
@@ -54,9 +54,8 @@ VDD    0.693%                    0.904% (stream unit)         1.60%         1.40
 VSS    0.842%                    0.932% (stream unit)         1.77%         1.23%
 ====== ========================= ============================ ============= =================
 
-The partitions' figures are from their sign-off runs of run record 18. The top's are from the
-sign-off command on the top laid out again with the partitions' supply pins written in pieces
-(commit ``38f7ec8``), whose placement, tree and routing repeat run record 18.
+All figures are from the sign-off runs of run record 20, with the partitions' supply pins
+written in pieces in their abstracts.
 
 Clock
 -----
@@ -71,7 +70,7 @@ The port budgets count from the mean clock arrival at the top's registers, so th
 registers should be clocked that long after the engine's clock pin, or the difference taken out
 of the budgets below. Latencies are from the ``core_clk`` pin. The means are those of the top's
 sign-off run, and the other figures come from flat timing across the hierarchy (``make
-check-hierarchy``), both on run record 18.
+check-hierarchy``), both on run record 20.
 
 =================================================== ============== ============== ==============
 Figure                                              SS             TT             FF
@@ -113,7 +112,7 @@ Ports                                     Mode  Clock      Input        Output
 every port but the clock and resets       shift both       2,000, 0 ps  2,000, 0 ps
 ========================================= ===== ========== ============ ============
 
-Flat timing of run record 18 meets the ports' budgets by 8.9 ps of setup at SS and 4.4 ps of hold
+Flat timing of run record 20 meets the ports' budgets by 8.9 ps of setup at SS and 4.4 ps of hold
 at FF in the functional mode, and by 698.0 ps and 4.4 ps in scan shift. The resets have no budget
 at the pins. Inside, each reaches its synchronizers within one core period.
 
@@ -137,7 +136,7 @@ The engine has twelve chains. Each partition's chains pass through the top's net
 ports, and the top's own flops make up chains 10 and 11, ``core_clk`` flops first and the
 ``cfg_clk`` flops of the register file last, with one ``DLLx1`` lockup latch where each passes
 from one to the other. ASAP7's scan flops have only an inverted output, so each chain inverts at
-every stage. The lengths are counted on the routed netlists of run record 18.
+every stage. The lengths are counted on the routed netlists of run record 20.
 
 =========== =============================== ============ ================
 Chains      Flops                           Length       Lockup latches
