@@ -97,4 +97,4 @@ set_output_delay {*}$core_outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$core_outside -min $output_min [get_ports scan_out*]
 
 # Exceptions
-source constraints/stream_unit_multicycle.sdc
+source [file join [file dirname [info script]] stream_unit_multicycle.sdc]

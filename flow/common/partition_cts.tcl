@@ -100,7 +100,7 @@ report_stage 4_cts_before_repair core_clk
 
 # Setup and hold repair
 # An output must reach its pin within 180 ps of the mean arrival at SS and
-# hold until 45 ps after it at FF. With the uncertainty and the derates on
+# hold until 25 ps after it at FF. With the uncertainty and the derates on
 # the uncommon part of the tree, that window is narrower than the spread of
 # a register and inverter between SS and FF, so output ports keep setup and
 # take what hold fits.
