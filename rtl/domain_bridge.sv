@@ -1,14 +1,10 @@
 // Settings and status stations between the register file and the stream unit, on core_clk.
 // Status and events change only at core edges that are not cfg_clk edges, so they hold still
 // across every cfg_clk edge. That keeps simulation of the gated clock free of races and gives
-// each value exactly one cfg_clk edge: an event is held until it has been offered once. A load-done
-// event that the stream unit raises after its ports have closed for a reset is dropped. The
-// strip-done event comes from a transfer at the output port, which the port gate already covers,
-// so it is kept even when the ports close on the edge after that transfer.
+// each value exactly one cfg_clk edge: an event is held until it has been offered once.
 module domain_bridge (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       port_open,
   input  logic       cfg_phase,
 
   // Settings
@@ -43,6 +39,8 @@ module domain_bridge (
   logic weight_done_station;
   logic strip_done_pending;
   logic weight_done_pending;
+  logic [1:0] event_rst_stage;
+  logic event_rst_n;
 
   // Settings station
   always_ff @(posedge clk) begin
@@ -66,16 +64,24 @@ module domain_bridge (
       strip_open_station <= stream_strip_open;
       weight_load_station <= stream_weight_load;
       strip_done_station <= output_strip_done;
-      weight_done_station <= stream_weight_done & port_open;
+      weight_done_station <= stream_weight_done;
     end
   end
 
+  // Event reset
+  // The load-done station shares its reset with the feed link stations, so it takes the stream
+  // unit's pulse exactly when the feed station takes the load's last word, and that word then
+  // reaches its weight memory. The event registers behind the station see the reset two edges
+  // later, so such an event still reaches the register file at a cfg_clk edge after the reset.
+  always_ff @(posedge clk) begin
+    event_rst_stage <= {event_rst_stage[0], rst_n};
+  end
+
+  assign event_rst_n = event_rst_stage[1];
+
   // Events waiting for a cfg_clk edge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      strip_done_pending <= 1'b0;
-      weight_done_pending <= 1'b0;
-    end else if (!cfg_phase) begin
+    if (!event_rst_n || !cfg_phase) begin
       strip_done_pending <= 1'b0;
       weight_done_pending <= 1'b0;
     end else begin
@@ -90,14 +96,17 @@ module domain_bridge (
       busy <= 1'b0;
       strip_open <= 1'b0;
       weight_load <= 1'b0;
-      strip_done <= 1'b0;
-      weight_done <= 1'b0;
     end else if (!cfg_phase) begin
       busy <= busy_station;
       strip_open <= strip_open_station;
       weight_load <= weight_load_station;
-      strip_done <= strip_done_pending | strip_done_station;
-      weight_done <= weight_done_pending | weight_done_station;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cfg_phase) begin
+      strip_done <= event_rst_n & (strip_done_pending | strip_done_station);
+      weight_done <= event_rst_n & (weight_done_pending | weight_done_station);
     end
   end
 

@@ -243,7 +243,6 @@ module shuffle_engine
   domain_bridge u_bridge (
     .clk                (core_clk),
     .rst_n              (link_rst_n),
-    .port_open          (core_port_open),
     .cfg_phase          (cfg_phase),
     .reg_width          (reg_width),
     .reg_left_edge      (reg_left_edge),
