@@ -42,10 +42,11 @@ set input_min 50
 set result_input_min 25
 
 # The scan inputs come straight from the top's ports, whose earliest arrival is the top's mean,
-# so we repair their hold here. The input stream, m_axis_tready and output_held come from the
-# top's stream stations right under our pins, which are clocked before the top's mean, so their
-# window starts at -30 ps. Their hold is repaired here rather than at the top, since 258 delay
-# cells weigh far more in the top's small cell area than in ours. The input stream reached our
+# so we repair their hold here. The input stream comes from the top's input station right under
+# our pins, which is clocked 30 ps before the top's mean, so its window starts at -30 ps.
+# m_axis_tready and output_held come from the output station beside it, which is clocked at the
+# mean, and take the same window. Their hold is repaired here rather than at the top, since 258
+# delay cells weigh far more in the top's small cell area than in ours. The input stream reached our
 # pins up to 239 ps after the mean at SS in the flat timing, through the small drivers that the
 # top gives a short hop, so the window ends at 260 ps.
 set stream_input_min -30
