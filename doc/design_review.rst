@@ -88,8 +88,8 @@ Port registers and output station late    A spoke that is mostly trunk wire scal
 at FF                                     from SS to FF than the path to the mean: with          the spokes' few pads scale like the rest:       port skew at SS, TT and FF (run
                                           cell delay halved, up to 52 ps after the mean          measured 5.7 ps (port registers) and 0.7 ps     record 17)
                                           at FF, against 37 ps for a port register.              (output station) after the mean at FF.
-Input station outside the port registers' The station's flops stand 35 to 45 ps         medium   The stations are clocked apart on purpose for   top sign-off clocks check (run record
-window                                    before the mean at FF, past 5% of the period.          their ports' timing and are listed so, with     17)
+Input station outside the port registers' The station's flops stand 35 to 45 ps         medium   The input station is clocked apart on purpose   top sign-off clocks check (run record
+window                                    before the mean at FF, past 5% of the period.          for its ports' timing and is listed so, with    17)
                                                                                                  the reason, in the top's sign-off
                                                                                                  configuration; the plan now says so.
 ``core_clk`` skew over 120 ps at FF       Input station 45 ps before the top's mean and medium   None: flat timing measures 73.9 ps at SS and    flat insertion and skew report (run

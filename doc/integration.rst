@@ -163,12 +163,13 @@ Software sequence
 #. Write ``STRIP_WIDTH`` and ``STRIP_CTRL`` (edge flags and unit) for the first strip.
 #. Send the strip row by row, ``W + 2`` pixels a row with the two halo columns, and ``tlast`` on
    the last beat of the last row.
-#. Write the settings of the next strip any time after the current strip has been taken into the
-   branch, which ``STATUS`` bit 1 shows as it rises for that strip, and at least 16 core cycles
-   before the next strip's first beat. A strip of the same width and unit that follows at once
-   continues at the full rate. A strip of another width or unit is taken in only once the branch
-   has drained, about 80 core cycles after the padding row, and reads the settings then, so they
-   must not change before ``STATUS`` bit 1 rises for it.
+#. Strips that follow at once share their settings, and one of the same width and unit continues
+   at the full rate. To change a setting, wait until every beat of the current strip has been
+   accepted and ``STATUS`` reads busy 0, then write the settings and send the next strip.
+   ``STATUS`` bit 1 is no safe sign for this: between two strips of one width and unit that
+   follow at once it is low for one slot only (8 core cycles at ``LANES = 32``), and settings
+   written before a strip is admitted are taken by it. Nor is ``IRQ_STATUS`` bit 0, since the
+   strip-done events of two strips merge in the one bit.
 #. ``IRQ_STATUS`` bit 0 reports each strip whose last output has left.
 
 Estimates
@@ -210,7 +211,7 @@ File                                           Holds
                                                every corner reads
 ``LEVEL_func.sdc``, ``_shift.sdc``             the constraints by mode, and the stream unit's exceptions
                                                (``stream_unit_multicycle.sdc``), which its functional
-                                               mode reads
+                                               mode reads from its own folder
 ``LEVEL.pins``                                 the pin order, edge by edge
 ``budgets.rst``                                the partition budget and clock-latency tables: the
                                                budgets, the flat figures at SS and FF, and the
@@ -221,6 +222,10 @@ File                                           Holds
 ``gds_check.txt``                              the partition placements and SRAM cells found in the
                                                top's GDS
 ============================================== ==========================================================
+
+The top's constraints leave the stream unit's exceptions out. A flat timing run of the engine
+reads ``stream_unit_multicycle.sdc`` as well, as the project's own flat timing does, or it times
+the bypass SRAMs' write data in one cycle where the signed-off constraints give two.
 
 The constraints take their port reference from the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``). A flow without them can set the clock latencies of the table above in

@@ -98,8 +98,8 @@ strip applies to that strip.
 Weight loads
 ~~~~~~~~~~~~
 
-A weight load writes the weights of one unit, the one named by ``WEIGHT_UNIT`` when the load's
-first beat is taken. It is 96 beats, each carrying one 256-bit memory word. Beat ``24t + 8m + w``
+A weight load writes the weights of one unit, the one named by ``WEIGHT_UNIT`` when the input
+port accepts the load's first beat (a write whose response has arrived by then applies). It is 96 beats, each carrying one 256-bit memory word. Beat ``24t + 8m + w``
 goes to tile ``t`` (0 to 3), memory ``m`` and word ``w`` (0 to 7):
 
 == ===================================================================
@@ -111,8 +111,8 @@ m  memory
 == ===================================================================
 
 A load starts with a beat that has ``s_axis_tuser[0] = 1`` and arrives when no strip is open.
-A strip is open from its first pixel until the beat that carries its ``tlast``. While a strip
-is open, ``s_axis_tuser`` is not read, and the beats are pixels. Once a load has started, its
+At the input, a strip is open from its first pixel until the beat that carries its ``tlast``.
+While a strip is open there, ``s_axis_tuser`` is not read, and the beats are pixels. Once a load has started, its
 next 95 beats are taken as weights whatever their ``tuser`` and ``tlast``. No weight word
 is sent to a tile before the last output pixel of the strip before the load has left the
 engine. Until then the load's first beats wait in the input buffer (at most 12 beats), and
@@ -198,11 +198,21 @@ Bits not listed read as 0 and ignore writes. ``wstrb`` selects the bytes written
   a read then returns 0 and a write changes nothing. A write to ``ID`` or ``STATUS`` returns
   OKAY and changes nothing.
 * ``busy`` is 1 while any pixel, padding slot, output or weight word is inside the engine.
+* ``strip open`` is 1 from the admission of a strip's first pixel to the admission of its last
+  pixel. Between strips of one width and unit that follow at once it is low for one slot only.
+* ``weight load in progress`` is 1 from the first weight word sent to a tile to the last. A load
+  whose first beats wait behind a strip reads 0 until then, with ``busy`` at 1.
+* A ``STATUS`` read returns bits 1 and 2 as they stood three core cycles before the core edge
+  that accepts the read, and bit 0 as it stood four or five core cycles before.
 * ``IRQ_STATUS`` bit 0 is set when the last beat of a strip (``m_axis_tlast``) is accepted,
   and bit 1 when a weight load has ended. Writing 1 clears a bit, and
   an event in the same cycle as the clear wins, so the bit stays set. The load-done event comes
   when the last word of the load has been sent to its tile, which writes it before any pixel
   that follows the load reaches that tile.
+* ``IRQ_STATUS`` bit 0 is set at the first ``cfg_clk`` edge that is at least three core cycles after the core
+  edge at which the port transfers the ``m_axis_tlast`` beat, so three or four core cycles after
+  it. Bit 1 is set at the first ``cfg_clk`` edge at or after the core edge at which the tile
+  writes the load's last word, so at most one core cycle after it. ``irq`` rises at the same edge.
 * ``irq`` is a register, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, gated by the
   control port's gate like the port's valid and ready outputs.
 
@@ -211,7 +221,8 @@ and data are valid (``awready`` and ``wready`` rise together, for one cycle), an
 follows in the next cycle; the next write is accepted after ``bready`` has taken the response.
 A read is accepted by ``arready`` and answered in the next cycle. Where a read and a write to
 the same register are accepted in the same cycle, the read returns the value from before the
-write. A status event and an access in the same cycle are ordered as stated above.
+write. A read accepted after a write has been accepted returns the written value, even before
+the write's response. A status event and an access in the same cycle are ordered as stated above.
 
 Every valid and ready output of the three interfaces is a register ANDed with its domain's
 port gate, which is itself a register, so no path runs from an input port to an output port.
@@ -263,26 +274,33 @@ with ``core_clk`` running.
 Reset              What it does
 ================== ==========================================================================
 ``core_rst_n``     Closes the stream ports at the first core edge after assertion
-                   (``s_axis_tready`` and ``m_axis_tvalid`` low), then clears the stream unit,
-                   the tiles, the link and stream stations and the exchange one cycle later.
-                   Pixels, outputs and a weight load in progress are lost, and no strip-done
-                   or load-done event is raised for them. A last beat that the port took on
-                   the edge that closes it still raises its strip-done event. The registers keep their values, and
-                   ``cfg_clk`` and ``cfg_phase`` keep running. Weight memories keep their
-                   contents, apart from the words of an interrupted load.
+                   (``s_axis_tready`` and ``m_axis_tvalid`` low). Four core edges later it
+                   clears the link and stream stations and the exchange, and one edge after
+                   that the stream unit and the tiles. Pixels, outputs and a weight load in
+                   progress are lost, and no strip-done or load-done event is raised for
+                   them. A load whose last word has been written to its tile has ended and
+                   raises its load-done event. A last beat that the port took on the edge
+                   that closes it still raises its strip-done event. The registers keep their
+                   values, and ``cfg_clk`` and ``cfg_phase`` keep running. Weight memories
+                   keep their contents, apart from the words of an interrupted load.
 ``cfg_rst_n``      Closes the control port at the first ``cfg_clk`` edge after assertion and
                    clears the register file and ``irq``. The engine finishes the strip in
                    progress with the settings that it captured; a strip admitted later uses the
-                   reset values until software writes the registers again.
+                   reset values until software writes the registers again. A strip whose first
+                   beats are in but that is not yet admitted also takes the reset values, so
+                   the configuration domain is reset alone only while no strip waits for
+                   admission; otherwise both domains are reset. An event that comes while
+                   ``cfg_rst_n`` is asserted, or before the port accepts accesses again, may be
+                   lost.
 both               Both of the above. ``cfg_clk`` keeps running throughout. When the common reset
                    ends (the first of the two is released), the toggle register is cleared
                    for one core cycle, so ``cfg_clk`` has a fixed phase after every common reset,
                    and the configuration domain is held in reset until that phase is set.
 ================== ==========================================================================
 
-After ``core_rst_n`` is released, ``s_axis_tready`` rises within 16 core cycles, once every
-partition is out of reset. After ``cfg_rst_n`` is released, the control port accepts an access
-within 8 ``cfg_clk`` cycles. An access or beat that is offered earlier waits, since its ready
+In operation (``test_mode = 0``), ``s_axis_tready`` rises within 16 core cycles after
+``core_rst_n`` is released, once every partition is out of reset, and the control port accepts
+an access within 8 ``cfg_clk`` cycles after ``cfg_rst_n`` is released. An access or beat that is offered earlier waits, since its ready
 output stays low; none is taken while the logic behind the port is in reset.
 
 Partition ports

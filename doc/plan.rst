@@ -260,10 +260,9 @@ SS. Its ports' earliest arrival counts from the registers' mean, and the derates
 clock paths with no common path credited, so a station at the mean needed a delay cell or two on
 every port. A spoke of short buffers loses more of its delay from SS to FF than the others, so at
 FF this station comes about 40 ps before the mean, which its hops into the stream unit allow for
-(their hold budget is -30 ps, see the partition budgets). Both stations are clocked apart from
-the mean on purpose, for their ports' timing, and the top's sign-off configuration lists them as
-such, with that reason, so that the port registers' window around the mean does not apply to
-them.
+(their hold budget is -30 ps, see the partition budgets). The input station is clocked apart
+from the mean on purpose, for its ports' timing, and the top's sign-off configuration lists it as
+such, with that reason, so that the port registers' window around the mean does not apply to it.
 
 The output station and the port registers (the core_clk registers on paths from or to the
 ports, the stations' aside: the reset's port gate, ``cfg_phase`` and the first register of a top
