@@ -15,6 +15,12 @@ foreach line [split [read $constraints] \n] {
 close $constraints
 close $view_constraints
 
+# The functional constraints read their exceptions from their own folder
+set exceptions [file join [file dirname $::env(SDC_FILE)] ${level}_multicycle.sdc]
+if {[file exists $exceptions]} {
+  file copy -force $exceptions $build_dir
+}
+
 # A routed partition is timed on its extracted wires and built tree, a
 # placed one on estimated wires and the ideal latency of its constraints.
 set view_stage $::env(VIEW_STAGE)
