@@ -6,7 +6,8 @@ HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoffwork
 HANDOFF_STAGE := $(HANDOFF_WORK)/views
 HANDOFF_LEVELS := compute_tile stream_unit shuffle_engine
-HANDOFF_RUN ?= run record 18
+HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
+HANDOFF_RUN ?= the build of commit $(HANDOFF_COMMIT)
 HANDOFF_FLAT = $(HIERARCHY_DIR)/flat/shuffle_engine
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -24,6 +25,12 @@ handoff_views = $(call handoff_gds,$(1))>$(1).gds $(call handoff_lef,$(1))>$(1).
 	$(foreach file,$(SDC_FILES_$(1)_func) $(SDC_$(1)_shift),$(file)>$(notdir $(file)))
 handoff_sources = $(foreach view,$(call handoff_views,$(1)),$(firstword $(subst >, ,$(view))))
 
+# Reading of one level's handed-off constraints from a folder of views
+# $(call check_handoff_sdc,LEVEL,MODE,FOLDER,LOG)
+check_handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_FOLDER=$(abspath $(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	HANDOFF_PARTITIONS='$(if $(filter shuffle_engine,$(1)),$(PARTITIONS))' \
+	sta -no_splash -exit scripts/check_handoff_sdc.tcl > $(4) 2>&1 || { cat $(4) >&2; false; }
+
 # Flat runs that the tables and the clock report read
 HANDOFF_FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_FLAT)/$(mode)_$(corner)))
 HANDOFF_FLAT_FILES = $(foreach run,$(HANDOFF_FLAT_RUNS),$(run)/clocks.txt $(run)/ports.txt)
@@ -31,7 +38,7 @@ HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(leve
 	build/shuffle_engine/final.def $(HANDOFF_FLAT_FILES)
 
 handoff: $$(HANDOFF_INPUTS) scripts/pin_order.py scripts/budget_tables.py scripts/clock_report.py \
-		scripts/check_handoff_gds.py scripts/handoff_manifest.py
+		scripts/check_handoff_gds.py scripts/check_handoff_sdc.tcl scripts/handoff_manifest.py
 	@faults=0; \
 	for file in $(HANDOFF_INPUTS); do \
 		[[ -s $$file ]] || { echo "handoff: the view $$file is missing or empty" >&2; faults=1; }; \
@@ -50,6 +57,10 @@ handoff: $$(HANDOFF_INPUTS) scripts/pin_order.py scripts/budget_tables.py script
 		cp $(firstword $(subst >, ,$(view))) $(HANDOFF_STAGE)/$(level)/$(lastword $(subst >, ,$(view))) &&)) true
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/pin_order.py $(HANDOFF_STAGE)/$(level)/$(level).lef \
 		> $(HANDOFF_STAGE)/$(level)/$(level).pins &&) true
+
+# Constraints, read from the hand-off folder
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,\
+		$(call check_handoff_sdc,$(level),$(mode),$(HANDOFF_STAGE)/$(level),$(HANDOFF_WORK)/sdc_$(level)_$(mode).log) &&)) true
 
 # Top GDS
 	$(HANDOFF_PYTHON) scripts/check_handoff_gds.py $(HANDOFF_STAGE)/shuffle_engine/shuffle_engine.gds \
@@ -73,14 +84,23 @@ handoff: $$(HANDOFF_INPUTS) scripts/pin_order.py scripts/budget_tables.py script
 	python3 scripts/handoff_manifest.py $(HANDOFF_STAGE) --run '$(HANDOFF_RUN)' --spef-corner '$(HANDOFF_SPEF_CORNER)'
 	mv $(HANDOFF_STAGE) $(HANDOFF_DIR)
 
-# The GDS check must fail on a top whose tile 1 is placed unmirrored, the reports on flat runs that
+# The GDS check must fail on a top whose tile 1 is placed unmirrored, the constraints check on
+# constraints that name their exceptions from the repository's root, the reports on flat runs that
 # they cannot read whole, and the hand-off must stop, before it empties its folder, on a view that
 # nothing makes and on an empty one.
 HANDOFF_TESTS := $(HANDOFF_WORK)/tests
 
 test-handoff: build/shuffle_engine/final.gds build/shuffle_engine/final.def build/shuffle_engine/final.v \
-		scripts/check_handoff_gds.py scripts/clock_report.py scripts/budget_tables.py
-	mkdir -p $(HANDOFF_TESTS)
+		build/stream_unit/final.v scripts/check_handoff_gds.py scripts/check_handoff_sdc.tcl scripts/clock_report.py \
+		scripts/budget_tables.py
+	rm -rf $(HANDOFF_TESTS)
+	mkdir -p $(HANDOFF_TESTS)/root_path
+	cp build/stream_unit/final.v $(HANDOFF_TESTS)/root_path/stream_unit.v
+	cp constraints/stream_unit_multicycle.sdc $(HANDOFF_TESTS)/root_path/
+	sed 's|^source .*stream_unit_multicycle.sdc.*$$|source constraints/stream_unit_multicycle.sdc|' \
+		constraints/stream_unit_func.sdc > $(HANDOFF_TESTS)/root_path/stream_unit_func.sdc
+	! $(call check_handoff_sdc,stream_unit,func,$(HANDOFF_TESTS)/root_path,$(HANDOFF_TESTS)/root_path.log) 2> /dev/null
+	grep -q 'hand-off constraints: stream_unit func: .*constraints/stream_unit_multicycle.sdc' $(HANDOFF_TESTS)/root_path.log
 	sed 's/^\( *- u_tile1 compute_tile + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' build/shuffle_engine/final.def \
 		> $(HANDOFF_TESTS)/tile1_unmirrored.def
 	! $(HANDOFF_PYTHON) scripts/check_handoff_gds.py build/shuffle_engine/final.gds \

@@ -70,7 +70,7 @@ def main():
         sys.exit("handoff manifest: no description for " + ", ".join(unknown))
 
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
-    lines = [f"Hand-off views of the shuffle engine, {args.run}, built from commit {commit or 'unknown'}", ""]
+    lines = [f"Hand-off views of the shuffle engine, {args.run}", f"Checkout: commit {commit or 'unknown'}", ""]
     width = max(len(path) for path, _, _ in rows)
     lines.append(f"{'file':{width}} {'bytes':>11}  holds")
     for path, size, text in rows:
