@@ -453,7 +453,7 @@
       realtime edge_time;
       int load;
       int load_reset_beats [5];
-      cycle_limit = 60000;
+      cycle_limit = 100000;
       load_reset_beats = '{1, 2, 11, 74, 95};
       send_random_load(0);
       send_random_load(1);
@@ -638,6 +638,269 @@
         send_strip(4, 2, 0, 1, 1);
         wait_outputs();
         input_gap_percent = 0;
+      end
+
+      // Resets across the end of a weight load
+      sweep_load_end(0);
+      sweep_load_end(1);
+    endtask
+
+    // Core reset across the end of a weight load
+    // The load writes unit 1, and a strip on that unit after the reset shows whether the unit holds every
+    // new word. Load-done must be raised exactly when it does.
+    localparam int SWEEP_UNIT = 1;
+    localparam int LAST_BEAT = LOAD_BEATS - 1;
+    localparam int LAST_BEAT_HOLD = 300;
+    localparam int SWEEP_DENSE_EDGES = 12;
+    localparam int PROBE_WIDTH = 3;
+    localparam int PROBE_HEIGHT = 2;
+    localparam int NO_OFFSET = -1000000;
+    beat_t sweep_held_word = '0;
+    int sweep_strip = -1;
+    longint unsigned sweep_last_beat_edge;
+    longint unsigned sweep_held_beat_edge;
+
+    function automatic string edge_text(input int offset);
+      return offset < 0 ? $sformatf("T-%0d", -offset) : $sformatf("T+%0d", offset);
+    endfunction
+
+    // Load and probe pixels
+    // A lost load keeps at least its last word out of the unit, and the words of a probe strip may not
+    // depend on that word where the requantization saturates. We draw again until the probe tells the new
+    // last word from the one that the unit held before.
+    task automatic sweep_stimulus(output beat_t words [LOAD_BEATS], output pixel_t pixels []);
+      unit_weights fresh;
+      unit_weights stale;
+      beat_t mixed [LOAD_BEATS];
+      pixel_t fresh_outputs [];
+      pixel_t stale_outputs [];
+      bit differ;
+      fresh = new();
+      stale = new();
+      pixels = new[PROBE_HEIGHT * (PROBE_WIDTH + 2)];
+      differ = 0;
+      for (int attempt = 0; attempt < 20 && !differ; attempt++) begin
+        usable_unit_words(words);
+        foreach (pixels[i]) begin
+          pixels[i] = stimulus.pixel();
+        end
+        mixed = words;
+        mixed[LAST_BEAT] = sweep_held_word;
+        fresh.decode(words);
+        stale.decode(mixed);
+        fresh.run_strip(pixels, PROBE_WIDTH, PROBE_HEIGHT, 0, 0, fresh_outputs);
+        stale.run_strip(pixels, PROBE_WIDTH, PROBE_HEIGHT, 0, 0, stale_outputs);
+        foreach (fresh_outputs[i]) begin
+          differ |= fresh_outputs[i] !== stale_outputs[i];
+        end
+      end
+      if (!differ) begin
+        fail("bench error: no probe strip tells the new last weight word from the old one");
+      end
+    endtask
+
+    task automatic queue_probe_strip(input int unit, input pixel_t pixels [], output int strip);
+      pixel_t outputs [];
+      pixel_t none [];
+      strip = strips_queued;
+      strips_queued++;
+      weights[unit].run_strip(pixels, PROBE_WIDTH, PROBE_HEIGHT, 0, 0, outputs);
+      queue_pixels(pixels, PROBE_WIDTH, PROBE_HEIGHT, strip);
+      queue_expected(outputs, none, 0, PROBE_WIDTH, PROBE_HEIGHT, strip);
+      probe_mismatches[strip] = 0;
+      last_strip = strip;
+    endtask
+
+    // One step of the sweep
+    // core_rst_n is asserted delay edges after the edge that takes beat anchor of the load, so the ports
+    // close at the edge after that. A negative delay gives a step without reset, which finds the edge at
+    // which irq rises. On an idle engine the last beat waits LAST_BEAT_HOLD edges after beat 94, so that
+    // it reaches the feed alone, and it is then taken exactly LAST_BEAT_HOLD + 1 edges after beat 94.
+    task automatic load_end_step(input bit behind_strip, input int anchor, input int delay, output bit kept,
+                                 output int offset, output string place);
+      beat_t words [LOAD_BEATS];
+      pixel_t pixels [];
+      int load;
+      int taken;
+      int strip;
+      longint unsigned anchor_edge;
+      longint unsigned close_edge;
+      longint unsigned irq_edges_before;
+      logic [31:0] value;
+      bit irq_raised;
+      string irq_text;
+      string setting;
+      setting = behind_strip ? "behind a strip" : "idle engine";
+      sweep_stimulus(words, pixels);
+
+      write_register(IRQ_STATUS, 3);
+      expect_register(IRQ_STATUS, 0, 2);
+      wait_cycles(4);
+      irq_edges_before = irq_high_edges;
+
+      // Load
+      // Behind a strip, the strip starts at the same phase of the slot as the last output of the probe
+      // before, so that each step repeats the calibration step up to the reset.
+      if (behind_strip) begin
+        set_strip(PROBE_WIDTH, 0, 0, 0);
+        while (sweep_strip >= 0 && (cycle - strip_last_output_cycle[sweep_strip]) % SLOT_CYCLES != 0) begin
+          tick();
+        end
+        queue_strip(PROBE_WIDTH, PROBE_HEIGHT, 0, 0, 0, strip);
+      end
+      load = loads_queued;
+      queue_load(SWEEP_UNIT, words);
+      if (!behind_strip) begin
+        input_queue[input_queue.size() - 1].hold = LAST_BEAT_HOLD;
+      end
+      waiting_for = $sformatf("beat %0d of weight load %0d", anchor, load);
+      taken = 0;
+      while (taken <= anchor) begin
+        tick();
+        if (load_beats_taken.exists(load) && load_beats_taken[load] != taken) begin
+          taken = load_beats_taken[load];
+          if (taken == LAST_BEAT) begin
+            sweep_held_beat_edge = cycle;
+          end
+        end
+      end
+      anchor_edge = cycle;
+
+      // Reset, or none
+      if (delay < 0) begin
+        sweep_last_beat_edge = cycle;
+        waiting_for = $sformatf("irq after weight load %0d", load);
+        while (seen_irq !== 1'b1) begin
+          tick();
+        end
+        offset = int'(cycle - sweep_last_beat_edge);
+        place = $sformatf("no reset, irq high at %s", edge_text(offset));
+        wait_outputs();
+      end else begin
+        wait_cycles(delay);
+        close_edge = cycle + 1;
+        core_reset();
+        wait_cycles(100);
+        if (anchor == LAST_BEAT) begin
+          offset = int'(close_edge - anchor_edge);
+          place = $sformatf("ports closed at %s", edge_text(offset));
+        end else if (!behind_strip && anchor == LAST_BEAT - 1) begin
+          offset = int'(close_edge - anchor_edge) - (LAST_BEAT_HOLD + 1);
+          place = $sformatf("ports closed at %s", edge_text(offset));
+        end else begin
+          offset = NO_OFFSET;
+          place = $sformatf("ports closed %0d edges after beat %0d was taken", close_edge - anchor_edge, anchor);
+          if (close_edge == anchor_edge + 1) begin
+            place = $sformatf("ports closed at the edge after beat %0d was taken", anchor);
+          end
+        end
+      end
+      read_register(IRQ_STATUS, value);
+      irq_raised = irq_high_edges != irq_edges_before;
+      irq_text = irq_raised ? "went high" : "stayed low";
+
+      // Probe strip
+      set_strip(PROBE_WIDTH, 0, 0, SWEEP_UNIT);
+      queue_probe_strip(SWEEP_UNIT, pixels, strip);
+      wait_outputs(10000);
+      sweep_strip = strip;
+      kept = probe_mismatches[strip] == 0;
+      if (kept) begin
+        sweep_held_word = words[LAST_BEAT];
+      end
+      $display("core_reset: load-end sweep, %s, %s: IRQ_STATUS 0x%08h, irq %s, strip %0d differs from the new weights in %0d of %0d beats",
+               setting, place, value, irq_text, strip, probe_mismatches[strip], 4 * PROBE_WIDTH * PROBE_HEIGHT);
+      if (value[1] && !kept) begin
+        fail($sformatf("load-end sweep, %s, %s: load-done raised, but strip %0d differs from the new weights of unit %0d in %0d beats",
+                       setting, place, strip, SWEEP_UNIT, probe_mismatches[strip]));
+      end
+      if (!value[1] && kept) begin
+        fail($sformatf("load-end sweep, %s, %s: IRQ_STATUS 0x%08h without load-done, but strip %0d shows that unit %0d holds every new word",
+                       setting, place, value, strip, SWEEP_UNIT));
+      end
+      if (irq_raised != value[1]) begin
+        fail($sformatf("load-end sweep, %s, %s: IRQ_STATUS 0x%08h with load-done enabled, but irq %s", setting, place,
+                       value, irq_text));
+      end
+    endtask
+
+    // Sweep of one setting
+    // A step without reset gives the edge at which irq rises after the last beat is taken (T). Every edge of
+    // the SWEEP_DENSE_EDGES up to one after that is a step, and coarse steps cover the rest of the load's end.
+    task automatic sweep_load_end(input bit behind_strip);
+      int anchors [$];
+      int delays [$];
+      int offsets [$];
+      string places [$];
+      bit outcomes [$];
+      int rise;
+      int first;
+      int offset;
+      int kept_steps;
+      bit kept;
+      string place;
+      string setting;
+      setting = behind_strip ? "behind a strip" : "idle engine";
+
+      load_end_step(behind_strip, LAST_BEAT, -1, kept, rise, place);
+      if (!kept) begin
+        fail($sformatf("load-end sweep, %s: unit %0d does not hold the new weights after a load without reset", setting,
+                       SWEEP_UNIT));
+      end
+      if (!behind_strip && sweep_last_beat_edge != sweep_held_beat_edge + LAST_BEAT_HOLD + 1) begin
+        fail($sformatf("bench error: load-end sweep, %s: the last beat was taken %0d edges after beat %0d, expected %0d",
+                       setting, sweep_last_beat_edge - sweep_held_beat_edge, LAST_BEAT - 1, LAST_BEAT_HOLD + 1));
+      end
+
+      // Coarse steps up to the edge after the last beat
+      if (behind_strip) begin
+        anchors = '{48, LAST_BEAT - 1, LAST_BEAT};
+        delays = '{0, 0, 0};
+      end else begin
+        anchors = '{LAST_BEAT - 1, LAST_BEAT - 1, LAST_BEAT - 1, LAST_BEAT};
+        delays = '{0, LAST_BEAT_HOLD - 1, LAST_BEAT_HOLD, 0};
+      end
+      first = rise + 2 - SWEEP_DENSE_EDGES;
+
+      // Halfway to the dense part, where that is far
+      if (first > 16) begin
+        anchors.push_back(LAST_BEAT);
+        delays.push_back(first / 2);
+      end
+
+      // Every edge up to the rise of irq, then one coarse step
+      for (int k = first < 2 ? 2 : first; k <= rise + 1; k++) begin
+        anchors.push_back(LAST_BEAT);
+        delays.push_back(k - 1);
+      end
+      anchors.push_back(LAST_BEAT);
+      delays.push_back(rise + 8);
+
+      foreach (anchors[i]) begin
+        load_end_step(behind_strip, anchors[i], delays[i], kept, offset, place);
+        outcomes.push_back(kept);
+        offsets.push_back(offset);
+        places.push_back(place);
+      end
+
+      // One change, from lost to kept, between neighbouring edges
+      kept_steps = 0;
+      foreach (outcomes[i]) begin
+        kept_steps += int'(outcomes[i]);
+        if (i > 0 && outcomes[i] != outcomes[i - 1]) begin
+          if (!outcomes[i]) begin
+            fail($sformatf("load-end sweep, %s: unit %0d kept the load with the %s, but lost it with the %s", setting,
+                           SWEEP_UNIT, places[i - 1], places[i]));
+          end
+          if (offsets[i - 1] == NO_OFFSET || offsets[i] - offsets[i - 1] != 1) begin
+            fail($sformatf("bench error: load-end sweep, %s: lost with the %s, kept with the %s, and no step between",
+                           setting, places[i - 1], places[i]));
+          end
+        end
+      end
+      if (kept_steps == 0 || kept_steps == outcomes.size()) begin
+        fail($sformatf("bench error: load-end sweep, %s: the load was %s at every step", setting,
+                       outcomes[0] ? "kept" : "lost"));
       end
     endtask
 
