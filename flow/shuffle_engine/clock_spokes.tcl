@@ -120,7 +120,7 @@ proc pad_spoke {spoke registers targets candidates} {
     [output_net $pad] setSigType CLOCK
     set new_gap [size_for_arrival $pad $registers $targets $candidates]
     if {$new_gap >= $gap} {
-      take_out_buffer $pad
+      take_out_pad $pad
       update_parasitics
       break
     }
@@ -130,6 +130,24 @@ proc pad_spoke {spoke registers targets candidates} {
       [[$pad getMaster] getName] $gap]
   }
   return $added
+}
+
+# A pad that brought the registers no nearer comes out, and the spoke's buffer
+# drives the pad's output net again. That net holds the spoke's route to its
+# registers. The net that insert_buffer made between the two has only a stub
+# of a route, and with the loads moved onto it, the global routes' estimate
+# read the output station's spoke 115 ps late until the next routing.
+proc take_out_pad {pad} {
+  set input_net [input_net $pad]
+  set output_net [output_net $pad]
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $input_net
 }
 
 # Pads of a spoke, from its first buffer down
