@@ -51,6 +51,82 @@ proc repair_pin_hold {setup_margin} {
   }
 }
 
+# Partition pins whose setup budget asks for an earlier arrival than the setup
+# check of the partition's timing view (pin_setup_margins in the settings).
+# The cells of the worst path into a pin under its margin are sized from the
+# launch onwards. Each takes the smallest cell of its kind, RVT before LVT
+# before SLVT, that brings the pin to its margin, or else the one that leaves
+# it the most slack, while the level's worst setup at SS and hold at FF stay
+# at their floors or where they were. Returns the cells that changed.
+proc repair_pin_setup {setup_floor hold_floor} {
+  set changed {}
+  foreach {name margin} $::pin_setup_margins {
+    set pin [get_pins $name]
+    set before [get_property $pin slack_max]
+    if {$before >= $margin} {
+      continue
+    }
+    set path [lindex [find_timing_paths -through $pin -path_delay max] 0]
+    set insts {}
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $inst]
+      if {![[$inst getMaster] isBlock] && $inst ni $insts} {
+        lappend insts $inst
+      }
+    }
+    foreach inst $insts {
+      if {[get_property $pin slack_max] >= $margin} {
+        break
+      }
+      set setup_limit [expr {min([sta::worst_slack -max -corner slow], $setup_floor)}]
+      set hold_limit [expr {min([sta::worst_slack -min -corner fast], $hold_floor)}]
+      set kept [[$inst getMaster] getName]
+      set best_cell $kept
+      set best_slack [get_property $pin slack_max]
+      foreach cell [same_kind_cells $kept] {
+        $inst swapMaster [master $cell]
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack && [sta::worst_slack -max -corner slow] >= $setup_limit
+            && [sta::worst_slack -min -corner fast] >= $hold_limit} {
+          set best_cell $cell
+          set best_slack $slack
+          if {$slack >= $margin} {
+            break
+          }
+        }
+      }
+      $inst swapMaster [master $best_cell]
+      if {$best_cell ne $kept} {
+        lappend changed $inst
+      }
+    }
+    puts [format "Pin setup: %s from %.1f to %.1f ps against %.1f ps, cells {%s}" $name $before \
+      [get_property $pin slack_max] $margin [lmap inst $insts {[$inst getMaster] getName}]]
+  }
+  return $changed
+}
+
+# Cells of the same kind as a buffer, inverter or scan flop, in every drive
+# and threshold that the flow may use, from the smallest; other cells keep
+# their own
+proc same_kind_cells {name} {
+  set drives [dict create BUF {x2 x3 x4 x6f x8 x10 x12f x16f} INV {x1 x2 x3 x4 x5 x6 x8} SDFH {x1 x2 x3 x4}]
+  if {![regexp {^(BUF|INV|SDFH)x[0-9a-z]+_ASAP7_75t_(R|L|SL)$} $name -> kind]} {
+    return {}
+  }
+  set cells {}
+  foreach drive [dict get $drives $kind] {
+    foreach vt {R L SL} {
+      lappend cells ${kind}${drive}_ASAP7_75t_$vt
+    }
+  }
+  return $cells
+}
+
 # Hold cells that the tree stage's repair put on a path can outlive their need
 # once the spokes are balanced again on the global routes, and then cost setup
 # at SS: two cells on the output station's port paths left m_axis_tdata 11 ps

@@ -101,6 +101,9 @@ repair_pin_hold 20.0
 port_budgets_by_corner 15.0
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 port_budgets_by_corner
+
+# Partition pins against their setup budgets
+set resized [concat $resized [repair_pin_setup 5.0 3.0]]
 detailed_placement
 set touched [dict create]
 foreach net $joined {

@@ -88,3 +88,9 @@ set gate_spoke_stages 2
 # of run record 17 that check met by 12.3 ps with rst_n 32.3 ps after the
 # mean in flat timing, so a slack of 30 ps meets the budget. We ask for 35.
 set pin_hold_margins {u_stream/rst_n 35.0}
+# The stream unit's input window ends 260 ps after its mean register arrival
+# at SS, which the top sees only through the setup check of the stream unit's
+# timing view. On the layout of run record 21 output_held reached the pin
+# 273.3 ps after the mean in flat timing with 132.5 ps of slack in that
+# check, so a slack of 145.8 ps meets the budget. We ask for 160.
+set pin_setup_margins {u_stream/output_held 160.0}
