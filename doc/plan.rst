@@ -345,7 +345,7 @@ branches at every level (the sign-off command's coverage check), and the mutants
 of 30 and 20 of 20. From here on, an RTL change needs a reason from a report, a review or a
 failing test, and its commit names it.
 
-Three changes have been made since. The RTL's own simulation checks in the stream unit and the
+Four changes have been made since. The RTL's own simulation checks in the stream unit and the
 exchange hub arm only after 16 reset cycles, the minimum reset length, since the sign-off
 command's netlist simulation of the routed top failed from random start states in which the
 reset stations held ``rst_n`` low for a cycle before the real reset (commit ``74d6e4b``, run record
@@ -367,4 +367,12 @@ now meets top registers only. The stream unit gained the ``output_held`` input a
 that a last beat taken on the edge that closes the ports for a core reset lost its strip-done event,
 because the domain bridge gated the event a second time; the same commit lets the bridge take the
 port's event as it is.
+
+A fourth change (commit ``e1f4390``, run record 21) is also in the domain bridge. A core reset that
+closed the ports one to three edges after a load's last word had left the stream unit lost the
+load's load-done event, although all 96 words were written; the bench's core reset run now sweeps
+the reset across the end of a load. The bridge now takes the stream unit's load-done pulse through a
+station that shares the feed links' reset, so it keeps the event exactly when the last word reaches
+its tile, and its event registers take that reset two edges later, so a kept event still reaches the
+register file.
 
