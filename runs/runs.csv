@@ -98,3 +98,11 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 20_clean_signoff_release,eco,stream_unit,42763,,,0.9,0.0,2.6,,0,6893.0
 20_clean_signoff_release,route,shuffle_engine,6404,,,15.5,0.0,3.2,,0,974.6
 20_clean_signoff_release,eco,shuffle_engine,6406,,,15.5,0.0,3.3,,0,975.1
+21_load_done_release,global_route,shuffle_engine,,,,-25.3,-171.0,5.3,,,
+21_load_done_release,clock_tree,shuffle_engine,6347,,,3.2,0.0,5.3,,,975.1
+21_load_done_release,global_route,shuffle_engine,7036,,,19.4,0.0,5.3,,,1031.2
+21_load_done_release,route,compute_tile,37907,,,7.0,0.0,4.0,,0,5797.1
+21_load_done_release,route,stream_unit,42760,,,-5.9,-10.8,0.7,,0,6892.7
+21_load_done_release,eco,stream_unit,42763,,,0.9,0.0,2.6,,0,6893.0
+21_load_done_release,route,shuffle_engine,7041,,,24.0,0.0,4.7,,0,1031.2
+21_load_done_release,eco,shuffle_engine,7041,,,24.0,0.0,4.7,,0,1031.2

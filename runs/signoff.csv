@@ -13,19 +13,19 @@ compute_tile,synth_cells,35339
 compute_tile,timed_endpoints,31894
 compute_tile,wire_length_um,295559
 shuffle_engine,bench_cycles_per_pixel,8
-shuffle_engine,cell_area_um2,975.081
+shuffle_engine,cell_area_um2,1031.24
 shuffle_engine,core_area_um2,158175
 shuffle_engine,die_area_um2,159905
 shuffle_engine,excepted_endpoints,28
 shuffle_engine,exceptions,6
-shuffle_engine,hold_slack_ns,0.003305
+shuffle_engine,hold_slack_ns,0.00464
 shuffle_engine,max_delays_ns,0.741
 shuffle_engine,period_ns,0.741
-shuffle_engine,power_mw,439.514
-shuffle_engine,setup_slack_ns,0.015663
-shuffle_engine,synth_cells,4337
-shuffle_engine,timed_endpoints,9504
-shuffle_engine,wire_length_um,125681
+shuffle_engine,power_mw,439.759
+shuffle_engine,setup_slack_ns,0.026503
+shuffle_engine,synth_cells,4327
+shuffle_engine,timed_endpoints,9512
+shuffle_engine,wire_length_um,125724
 stream_unit,bench_cycles_per_pixel,8
 stream_unit,cell_area_um2,6892.99
 stream_unit,core_area_um2,26751.9
