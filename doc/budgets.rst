@@ -316,7 +316,7 @@ SRAM clock pins                    the clock pins of all 36 SRAMs
 ``cfg_clk`` registers              every ``cfg_clk`` flop
 ================================== =================================================================
 
-The tables of run record 20, the clean sign-off build, follow. ``scripts/budget_tables.py``
+The tables of run record 21, the clean sign-off build, follow. ``scripts/budget_tables.py``
 wrote them, and they are not edited by hand.
 
 .. include:: budget_tables.rst

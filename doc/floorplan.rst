@@ -213,7 +213,7 @@ buffer tree from the electrical repair at each level.
 
 The scan check (``make check-scan``) shifts all twelve chains from the top's ports, with
 ``test_mode`` and ``scan_en`` high and ``core_clk`` at 10 ns, through the final routed netlists
-of the top, the four tiles and the stream unit (about 200,800 cells, 30 s). Every chain must
+of the top, the four tiles and the stream unit (about 201,400 cells, 30 s). Every chain must
 repeat its scan input after exactly the number of flops that the stitch stage of each level it
 passes wrote, and with the inversion that number implies. The partitions' own chains are shifted
 alone as well.
@@ -226,7 +226,7 @@ Top port   Chain                        Scan flops              Lockup latches
 4, 5       u_tile2 chains 0, 1          3,610, 3,609            none
 6, 7       u_tile3 chains 0, 1          3,610, 3,609            none
 8, 9       u_stream chains 0, 1         5,394, 5,394            none
-10, 11     top chains 0, 1              837, 836                one each
+10, 11     top chains 0, 1              838, 837                one each
 ========== ============================ ======================= =================
 
 Flow

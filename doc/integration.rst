@@ -5,7 +5,7 @@ The shuffle engine is one hard macro for the SoC, with a single clock input, two
 resets, an AXI4-Stream input and output from and to the NoC, a 32-bit AXI4-Lite control port, an
 interrupt and twelve scan chains. This note is for the engineers who place it in the SoC, time it
 and write its driver. Every figure names the run that it comes from. The figures come from the
-release build of run record 20.
+release build of run record 21.
 
 Outline and pins
 ----------------
@@ -33,8 +33,8 @@ Power
 -----
 
 The engine draws its supplies from flip-chip bumps on M9, which the SoC places at the engine's
-bump plan. The currents come from the sign-off power figure of 439.5 mW at TT (0.7 V) on the
-bench's ``workload`` run (run record 20).
+bump plan. The currents come from the sign-off power figure of 439.8 mW at TT (0.7 V) on the
+bench's ``workload`` run (run record 21).
 
 ====== ======= ========== ========== ============================== ============ ==============
 Rail   Bumps   Pitch      Pad        First bump, from the southwest Current      Current a bump
@@ -50,11 +50,11 @@ of it.
 ====== ========================= ============================ ============= =================
 Rail   Top, bumps to partitions  Worst partition              Engine        Left of the 3%
 ====== ========================= ============================ ============= =================
-VDD    0.693%                    0.904% (stream unit)         1.60%         1.40%
-VSS    0.842%                    0.932% (stream unit)         1.77%         1.23%
+VDD    0.737%                    0.904% (stream unit)         1.64%         1.36%
+VSS    0.889%                    0.932% (stream unit)         1.82%         1.18%
 ====== ========================= ============================ ============= =================
 
-All figures are from the sign-off runs of run record 20, with the partitions' supply pins
+All figures are from the sign-off runs of run record 21, with the partitions' supply pins
 written in pieces in their abstracts.
 
 Clock
@@ -70,18 +70,18 @@ The port budgets count from the mean clock arrival at the top's registers, so th
 registers should be clocked that long after the engine's clock pin, or the difference taken out
 of the budgets below. Latencies are from the ``core_clk`` pin. The means are those of the top's
 sign-off run, and the other figures come from flat timing across the hierarchy (``make
-check-hierarchy``), both on run record 20.
+check-hierarchy``), both on run record 21.
 
 =================================================== ============== ============== ==============
 Figure                                              SS             TT             FF
 =================================================== ============== ============== ==============
-``core_clk``, mean at the top's registers           462.7 ps       339.9 ps       270.6 ps
-``cfg_clk``, mean at the top's registers            472.3 ps       348.7 ps       278.2 ps
-``core_clk`` at every register and SRAM, flat       407.7 to       not timed      226.2 to
-                                                    481.7 ps                      323.0 ps
-``core_clk`` insertion, latest (limit 650 ps)       516.3 ps       not timed      345.6 ps
-``core_clk`` skew over the hierarchy (limit 120 ps) 73.9 ps        not timed      96.8 ps
-``cfg_clk`` insertion, latest (limit 765 ps)        504.9 ps       not timed      296.6 ps
+``core_clk``, mean at the top's registers           460.4 ps       338.4 ps       269.7 ps
+``cfg_clk``, mean at the top's registers            468.6 ps       349.6 ps       282.4 ps
+``core_clk`` at every register and SRAM, flat       405.0 to       not timed      225.1 to
+                                                    476.7 ps                      322.6 ps
+``core_clk`` insertion, latest (limit 650 ps)       511.1 ps       not timed      345.4 ps
+``core_clk`` skew over the hierarchy (limit 120 ps) 71.7 ps        not timed      97.6 ps
+``cfg_clk`` insertion, latest (limit 765 ps)        499.6 ps       not timed      300.6 ps
 =================================================== ============== ============== ==============
 
 Arrivals at the registers are midway between early and late, and insertion is the latest late
@@ -112,8 +112,8 @@ Ports                                     Mode  Clock      Input        Output
 every port but the clock and resets       shift both       2,000, 0 ps  2,000, 0 ps
 ========================================= ===== ========== ============ ============
 
-Flat timing of run record 20 meets the ports' budgets by 8.9 ps of setup at SS and 4.4 ps of hold
-at FF in the functional mode, and by 698.0 ps and 4.4 ps in scan shift. The resets have no budget
+Flat timing of run record 21 meets the ports' budgets by 25.4 ps of setup at SS and 5.3 ps of hold
+at FF in the functional mode, and by 699.1 ps and 5.3 ps in scan shift. The resets have no budget
 at the pins. Inside, each reaches its synchronizers within one core period.
 
 Resets
@@ -136,7 +136,7 @@ The engine has twelve chains. Each partition's chains pass through the top's net
 ports, and the top's own flops make up chains 10 and 11, ``core_clk`` flops first and the
 ``cfg_clk`` flops of the register file last, with one ``DLLx1`` lockup latch where each passes
 from one to the other. ASAP7's scan flops have only an inverted output, so each chain inverts at
-every stage. The lengths are counted on the routed netlists of run record 20.
+every stage. The lengths are counted on the routed netlists of run record 21.
 
 =========== =============================== ============ ================
 Chains      Flops                           Length       Lockup latches
@@ -146,7 +146,7 @@ Chains      Flops                           Length       Lockup latches
 4, 5        ``u_tile2`` chains 0, 1         3,610, 3,609 none
 6, 7        ``u_tile3`` chains 0, 1         3,610, 3,609 none
 8, 9        ``u_stream`` chains 0, 1        5,394, 5,394 none
-10, 11      the top                         837, 836     one each
+10, 11      the top                         838, 837     one each
 =========== =============================== ============ ================
 
 ``test_mode`` is static: 1 in scan shift and capture, where the divider's clock gate passes every

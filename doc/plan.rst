@@ -24,13 +24,13 @@ Level               Instances                    Estimate     Routed       Holds
 ``stream_unit``     ``u_stream``                 25,000       42,763       AXI4-Stream input and output, channel
                                                                            split, bypass delay (8 SRAMs),
                                                                            concatenation, output shuffle
-``shuffle_engine``  top                          20,000       6,406        exchange hub, stations on all tile links
+``shuffle_engine``  top                          20,000       7,041        exchange hub, stations on all tile links
                                                                            and both streams, clock divider, register
                                                                            file, reset synchronizers and port gates
-total                                            305,000      200,797
+total                                            305,000      201,432
 =================== ============================ ============ ============ ==========================================
 
-The estimate came before the first synthesis. The routed counts are those of run record 18 at
+The estimate came before the first synthesis. The routed counts are those of run record 21 at
 ``LANES = 32``, standard cells with fill and tap cells left out, and they replace the estimate as
 the size of each level (see Size below).
 
@@ -45,7 +45,7 @@ choice are recorded in ``runs/``.
 Size
 ~~~~
 
-The engine came out at 200,797 routed cells, 66% of the estimate. No logic is added to reach a
+The engine came out at 201,432 routed cells, 66% of the estimate. No logic is added to reach a
 size and no function is cut. The synthesized netlists show where the estimate and the result
 part. We counted each combinational
 cell with the register whose input it feeds, on the netlists of ``make synth`` behind run record 18,
@@ -80,7 +80,7 @@ The stream unit is larger than estimated, since its output buffer is made of reg
 entries of four tiles' 128 result bits, and a three-beat output queue, put 7,249 registers and
 25,194 cells in ``stream_output``. Its input side (``stream_input``) adds 3,121 registers. The top
 is smaller than estimated, since its stations are register slices with little logic around
-them. It has 4,337 cells after synthesis and 6,406 routed, with hold cells taking 5.40% of its
+them. It has 4,327 cells after synthesis and 7,041 routed, with hold cells taking 5.87% of its
 cell area.
 
 Data path and rate
