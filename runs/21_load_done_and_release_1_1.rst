@@ -102,7 +102,10 @@ A first start of the top's step through ``make signoff-shuffle_engine`` ran the 
 sign-off again, as that target asks, and was stopped; the tile was then judged once more at the
 release bars and the top directly with ``--record``. The top's figures changed with its layout
 (setup slack 15.7 to 26.5 ps, cell area 975.1 to 1031.2 um2), so they were recorded rather than
-compared; a release run of this layout against the new record was not made.
+compared. A second run of the top, at the release bars against the new record, then passed in
+54 minutes::
+
+    SIGNOFF PASS shuffle_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The output stream's station is now judged in the port registers' window at every corner, since
 the clock offset entry of the top's configuration lists the input station alone. It passed:
@@ -174,5 +177,4 @@ What was not run
 
 Only the typical corner has SRAM views, so every figure that rests on the SRAMs' timing or power
 is an estimate. The flow and the command extract each level once with the kit's one rule set,
-which every corner reads. The asap7 kit has no LVS deck and no antenna rules. The top was not
-judged at the release bars against its new record.
+which every corner reads. The asap7 kit has no LVS deck and no antenna rules.
