@@ -197,7 +197,11 @@ Bits not listed read as 0 and ignore writes. ``wstrb`` selects the bytes written
 * An access with ``addr[1:0]`` not zero, or to an address not in the table, returns SLVERR;
   a read then returns 0 and a write changes nothing. A write to ``ID`` or ``STATUS`` returns
   OKAY and changes nothing.
-* ``busy`` is 1 while any pixel, padding slot, output or weight word is inside the engine.
+* ``busy`` is 1 while any pixel, padding slot, output or weight word is inside the engine, and
+  until the branch has drained after the last admission of a pixel or padding slot. At
+  ``LANES = 32`` the branch drains before the last output leaves. At ``LANES = 16`` busy can
+  stay 1 for up to 7 core cycles after the core edge at which the port transfers the last
+  output beat.
 * ``strip open`` is 1 from the admission of a strip's first pixel to the admission of its last
   pixel. Between strips of one width and unit that follow at once it is low for one slot only.
 * ``weight load in progress`` is 1 from the first weight word sent to a tile to the last. A load
