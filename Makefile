@@ -134,8 +134,9 @@ signoff: $(addprefix signoff-,$(LEVELS))
 # top's layout does not need.
 signoff-shuffle_engine: $(addprefix signoff-,$(PARTITIONS)) views
 
-# Each level is judged on its routed layout. The top's levels check reads the partitions' reports.
-signoff-%: build/%/final.odb
+# Each level is judged on its routed layout and its GDS. The top's GDS has a rule of its own, after
+# its routing, so it is named here. The top's levels check reads the partitions' reports.
+signoff-%: build/%/final.odb build/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --out build/signoff-$* $(if $(RECORD),--record) \
 		$(if $(RELEASE),--release)
 
