@@ -106,3 +106,8 @@ run,stage,level,cells,logic_cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_
 21_load_done_release,eco,stream_unit,42763,,,0.9,0.0,2.6,,0,6893.0
 21_load_done_release,route,shuffle_engine,7041,,,24.0,0.0,4.7,,0,1031.2
 21_load_done_release,eco,shuffle_engine,7041,,,24.0,0.0,4.7,,0,1031.2
+22_make_signoff_clean,route,compute_tile,37907,,,7.0,0.0,4.0,,0,5797.1
+22_make_signoff_clean,route,stream_unit,42760,,,-5.9,-10.8,0.7,,0,6892.7
+22_make_signoff_clean,eco,stream_unit,42763,,,0.9,0.0,2.6,,0,6893.0
+22_make_signoff_clean,route,shuffle_engine,7041,,,24.0,0.0,4.7,,0,1031.2
+22_make_signoff_clean,eco,shuffle_engine,7041,,,24.0,0.0,4.7,,0,1031.2
